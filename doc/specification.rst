@@ -1,0 +1,330 @@
+Parakeet-MLSE specification
+===========================
+
+Parakeet-MLSE is the PAM4 maximum-likelihood sequence detector of the
+oscilloscope acquisition ASIC. It takes equalized 8-bit samples as a 64-bit
+AXI4-Stream, eight samples per beat, and returns the detected symbols in
+order as a 32-bit AXI4-Stream of sixteen 2-bit decisions per beat. Four
+identical slices (``mlse_slice``, instances ``u_slice0`` to ``u_slice3``
+from west to east) each run a Viterbi detector at one symbol per cycle on
+256-symbol blocks. The top level (``parakeet_mlse``) stages the samples,
+deals blocks to the slices, splices their decisions back into one stream,
+tracks the channel with a decision-directed LMS loop and holds the control
+registers. The core clock ``clk`` runs at 800 MHz and the control clock
+``ctrl_clk`` at 400 MHz. Ports and registers are tabulated in
+:doc:`interface`.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample y
+     - 8-bit two's complement, one sample LSB per step
+   * - symbol a
+     - 2-bit level index, 0 to 3
+   * - level A(a)
+     - -3, -1, +1, +3 for a = 0, 1, 2, 3
+   * - tap h0, h1, h2
+     - 12-bit two's complement, 4 fraction bits (1/16 sample LSB), range -128 to +127.9375
+   * - expected level E
+     - 12-bit two's complement integer in sample LSB
+   * - branch metric
+     - 10-bit unsigned, 0 to 1023
+   * - path metric
+     - 13-bit unsigned, modulo 8192
+   * - LMS error e
+     - 17-bit two's complement, in tap LSB (1/16 sample LSB)
+
+Sample lane i of an input beat is ``s_axis_tdata[8i+7:8i]``, lane 0 earliest
+in time. Symbol j of an output beat is ``m_axis_tdata[2j+1:2j]``, symbol 0
+earliest.
+
+Blocking
+--------
+
+Stream symbols are numbered from 0, the first sample accepted after a
+restart (the end of a core reset or of memory BIST). A sample row is one
+input beat, so row r holds stream symbols 8r to 8r+7.
+
+Block b covers stream symbols 224b to 224b+255, which are sample rows 28b to
+28b+31. Block symbol k (0 to 255) is stream symbol 224b+k. Symbols 0 to 15
+of a block are its head overlap, 16 to 239 its payload and 240 to 255 its
+tail overlap. The tail of block b is the same stream symbols as the first 16
+payload symbols of block b+1. Block b is detected by slice b mod 4.
+
+The output stream carries the payload decisions of block 0, then block 1,
+and so on, so it carries stream symbols 16, 17, 18 and onward exactly once
+and in order. Stream symbols 0 to 15 after a restart produce no decision.
+Output beat n carries stream symbols 16n+16 to 16n+31, so each block gives
+exactly 14 beats.
+
+A block is detected only when all its 32 rows have arrived. The decisions of
+block b therefore need the input up to row 28b+31, and the output stops at
+the end of the last complete block when the input stops.
+
+Trellis
+-------
+
+The channel model is y_k = h0 A(a_k) + h1 A(a_k-1) + h2 A(a_k-2) plus noise.
+The expected level of the branch with symbols (a_k, a_k-1, a_k-2) is
+
+   E(a_k, a_k-1, a_k-2) = (h0 A(a_k) + h1 A(a_k-1) + h2 A(a_k-2) + 8) >> 4
+
+with an arithmetic right shift, so E is the sum rounded to a whole sample
+LSB, halves rounded up. The sum needs 16 bits and E fits in 12.
+
+For sample y the branch metric is
+
+   d = y - E,  BM = 1023 if |d| >= 64, else (d * d) >> 2
+
+All 64 branch metrics BM[a_k][a_k-1][a_k-2] are formed for every sample.
+A slice latches the three taps with the first sample of a block and uses them
+for the whole block.
+
+Full state (``STATES`` = 16)
+   The state after step k is s_k = 4 a_k + a_k-1. The four predecessors of
+   state s' = 4 a + p are the states 4 p + c for c = 0 to 3, and the branch
+   from predecessor choice c has metric BM[a][p][c].
+
+Reduced state (``STATES`` = 8)
+   The state after step k is s_k = 2 a_k + m_k-1, where m is the upper bit
+   of a symbol. Each state also keeps one bit of per-survivor history, l_s,
+   the lower bit of a_k-1 on its survivor. The four predecessors of state
+   s' = 2 a + m are the states 2 (2 m + c1) + c0 for the choice
+   c = 2 c1 + c0 (c = 0 to 3). The predecessor p = 2 a_p + m_p stands for
+   symbol a_p and the older symbol 2 m_p + l_p, so the branch from choice c
+   has metric BM[a][a_p][2 m_p + l_p]. The winner's c1 becomes the new
+   state's l.
+
+Add-compare-select
+   At the first step of a block every path metric, and every l in reduced
+   state, is zero. At each step a state forms the candidates
+   C_c = (PM[p_c] + BM_c) mod 8192 for c = 0 to 3. Candidate i is no worse
+   than candidate j when (C_i - C_j) mod 8192, read as a 13-bit signed
+   number, is zero or negative. The winner is the lowest c that is no worse
+   than every other candidate, its C becomes the new path metric, and c is
+   the survivor choice of that state for that step.
+
+Survivor rows
+   Step k writes row k of the block's survivor memory. Bits [2s+1:2s] hold
+   the choice of state s. In reduced state bits [31:16] are written as zero.
+
+Best end state
+   After step 255 the best state is the lowest s whose path metric is no
+   worse, in the same modulo sense, than every other.
+
+Traceback
+   Starting from the best state s_255, step k (255 down to 16) gives the
+   decision a_k = s_k >> 2 (full state) or s_k >> 1 (reduced state), reads
+   choice c from row k and moves to s_k-1 = 4 (s_k mod 4) + c (full state)
+   or 2 (2 (s_k mod 2) + c1) + c0 (reduced state). Row 16 is read although
+   the state it gives is not used, so a traceback reads 240 rows.
+
+Path metric width
+   Any state is reachable from any other in two steps in both trellises, so
+   after any step the path metrics lie within 2 x 1023 = 2046 of each other,
+   and the four candidates of a state within 2046 + 1023 = 3069. A modulo
+   comparison is exact while the spread stays below 2^12 = 4096, which
+   13 bits give.
+
+Slice timing
+------------
+
+A slice takes at most one sample a cycle and steps its trellis once for
+every sample, so a block of 256 samples without gaps takes 256 cycles and
+the next block's first sample can follow the previous block's last sample
+in the next cycle. A gap in the samples stalls the trellis. The slice has no
+ready signal, because nothing inside it ever has to stop the input.
+
+Block n of a slice is written into survivor memory n mod 2 while block n-1
+is traced back from the other. Traceback starts at most 16 cycles after the
+last trellis step and reads one row a cycle, so it ends before the trellis
+of block n+1 can reach the same memory. Both survivor memories are single
+port.
+
+The decisions of a traceback go into a 240-entry reversal buffer and are
+read out in stream order (block symbols 16 to 255) on 240 consecutive
+cycles, starting when the traceback ends. Successive blocks use the buffer
+in opposite address directions, so a block is read in the order in which the
+next traceback will write. That traceback starts at least 16 cycles later
+and runs at the same rate, so its writes always follow the reads. A block
+therefore leaves the slice within 240 cycles of the end of its own
+traceback, whether or not another block follows. The slice output never
+stalls, and the top must accept one decision every cycle from every slice.
+
+Sample buffer and dealer
+------------------------
+
+The sample buffer is a ring of 512 rows in two 256x64 memories, even rows in
+one and odd rows in the other. Writes of accepted input beats have priority
+over reads. ``s_axis_tready`` is low when the next row would overwrite a row
+that a slice or the LMS still needs.
+
+The dealer starts the blocks in order. It starts block b, by sending its
+first sample to slice b mod 4, only when
+
+- the slice has taken the last sample of its previous block,
+- the decision buffer has seven free rows, which are then reserved for
+  block b's payload,
+- the taps that block b must use are known (see LMS below),
+- the block's first row is in the slice's prefetch buffer.
+
+Each slice has a two-row prefetch buffer and a serializer, so a slice that
+has its rows present receives one sample every cycle. The dealer never
+stops a block once started except for a missing sample row.
+
+At full rate the slices start 64 cycles apart and the block delivers
+4 x 224 / 256 = 3.5 payload symbols per cycle with no idle cycle.
+
+Splicer and overlap count
+-------------------------
+
+The splicer packs each slice's payload decisions into 64-bit rows of 32
+symbols, symbol i of a row in bits [2i+1:2i], and writes them into the
+rows that the dealer reserved for that block. Each slice's packer has two
+row registers, because up to four rows can complete in one cycle. Row
+writes have priority over output reads on the decision memory. A packer
+that would overwrite a row register still waiting for its write is an
+error that an assertion checks.
+
+For each block the splicer keeps the first 16 payload decisions (block
+symbols 16 to 31, the head) and the 16 tail decisions (block symbols 240
+to 255), tagged with the block number. When both the tail of block b and
+the head of block b+1 are present they are compared, and the number of
+symbol positions that differ (0 to 16) is added to the register
+``OVERLAP_ERRORS``. The head of block 0 after a restart is compared with
+nothing.
+
+Decision buffer and output
+--------------------------
+
+The decision buffer is a ring of 128 rows of 32 symbols in one 128x64
+memory. Block b's payload takes the seven rows that the dealer reserved.
+Rows are read in ring order once written, and each row leaves as two beats,
+bits [31:0] first. The beat on ``m_axis_tdata`` is held in an output
+register outside the memory, and the next beat waits behind it in a second
+register, so a row read never has to wait for ``m_axis_tready`` within a
+beat.
+
+Once ``m_axis_tvalid`` is high it stays high, with the data unchanged,
+until the beat is accepted. This holds through memory BIST. Only a core
+reset lowers it.
+
+LMS and tap history
+-------------------
+
+The LMS keeps the working taps h0, h1, h2. For each block b, in block
+order, it takes the block's payload symbols 8 to 15 (block symbols 24 to
+31, which are sample row 28b+3) with their decisions, and for k = 24 to 31
+in that order computes
+
+   S = h0 A(a_k) + h1 A(a_k-1) + h2 A(a_k-2)  (tap LSB)
+   e = 16 y_k - S
+   h_i = sat12(h_i + ((e A(a_k-i) + R) >> mu))  for i = 0, 1, 2
+
+where ``>>`` is an arithmetic shift, R = 2^(mu-1) for mu from 1 to 15 and 0
+for mu = 0, and sat12 clamps to -2048 to 2047. All three updates of one k
+use the e and the taps from before that k. Without R the shift rounds
+toward minus infinity and every tap settles about (2^mu - 1)/2^(mu+1) tap
+LSB low.
+
+When ``LMS_FREEZE`` is set at the start of block b's update, the update is
+skipped and the taps stay as they are. ``LMS_MU`` is also read at the start
+of each block's update.
+
+Let W_0 be the working taps when block 0 starts, and W_(j+1) the working
+taps after block j's update (or its skipped update). Block b uses W_0 for
+b up to 11 and W_(b-11) from block 12 on, that is the taps left by block
+b-12's update. The top keeps the last twelve W in a history. The update
+of block b-12 is always complete before block b can start, because blocks
+b-8 and b-4 run between them in the same slice and each trellis takes 256
+cycles, while an update is complete less than 320 cycles after the end of
+its block's trellis. The dealer still waits for W_(b-11) before it starts
+block b. With this rule the decisions are a function of the sample stream
+and the register writes alone, whatever the handshake timing.
+
+A software write to a ``TAP`` register replaces the working tap. Written
+while no block has started since the restart, it becomes part of W_0.
+Written later, it is part of the next W that an update produces. When a
+write and an update change the same tap in the same cycle, the written
+value is kept.
+
+Memory BIST
+-----------
+
+Writing 1 to ``BIST_CONTROL.START`` starts memory BIST, unless BIST is
+already running. The datapath is flushed first. ``s_axis_tready`` falls, a
+beat presented on ``m_axis`` stays presented until it is accepted, and
+every block, row and decision in flight behind it is discarded. The
+functional ports are taken off the memories, and all eleven memories are
+then tested at once by March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) with all-zero and all-one words, 10 N cycles for N rows.
+A read that differs sets the memory's fail bit. When every engine has
+finished, ``BIST_STATUS.DONE`` is set and the datapath restarts as after a
+core reset, so stream symbol numbering, block numbering and the tap history
+start again from zero. The working taps, ``LMS_MU``, ``LMS_FREEZE`` and
+``OVERLAP_ERRORS`` keep their values. The fail bits stay until the next
+start or core reset.
+
+Peak workload
+-------------
+
+The lowest signal-to-noise ratio that the block is specified for is 16 dB,
+taken as the mean power of the noiseless channel output over the noise
+variance. The peak workload is random, equiprobable PAM4 through the channel
+h = (24, 8, -4) sample LSB with white Gaussian noise at that ratio. The
+noiseless output has a mean power of 5 (24^2 + 8^2 + 4^2) = 3280 LSB^2, so
+the noise has a standard deviation of 9.08 LSB. Samples are rounded to the
+nearest integer and clipped to -128 to 127. The largest noiseless sample is
+3 (24 + 8 + 4) = 108, which leaves 19 LSB, about two standard deviations, of
+headroom. In the peak workload every slice is busy, ``m_axis_tready`` is
+high and the LMS runs with ``LMS_MU`` = 8.
+
+Clocks and resets
+-----------------
+
+``ctrl_clk`` is ``clk`` divided by 2 in the clock generator of the ASIC,
+with its rising edges on alternate rising edges of ``clk``, up to 30 ps
+either side. Every path between the domains is timed as synchronous, and no
+synchronizer sits between them.
+
+Each reset pin is asynchronous and active low. It enters a two-flop
+synchronizer in its own domain and then a short pipeline, and every flop in
+the design resets synchronously. In ``test_mode`` the synchronizer is
+bypassed so that the pin controls the internal reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it resets
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the whole core domain: datapath, slices, LMS taps, counters, BIST
+   * - ``ctrl_rst_n``
+     - 4 ``ctrl_clk`` cycles
+     - the AXI4-Lite slave; any transaction in progress is dropped without a response
+
+The minimum covers the two synchronizer stages, the reset pipeline and the
+control domain's view of the core reset. While ``rst_n`` is in effect
+``s_axis_tready`` and ``m_axis_tvalid`` are low. While either reset is in
+effect ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,
+because most registers live in the core domain. A reset of the control
+domain alone leaves the datapath, the taps and the stream running. A reset
+of the core domain alone leaves the control domain's settings, but the
+registers held in the core return to their reset values.
+
+Clock gating and scan
+---------------------
+
+Each slice's trellis and traceback, the sample and decision buffers, the LMS,
+the BIST engines and the register file are clocked through the
+``clock_gate`` wrapper, whose test enable is ``scan_en``. Full scan uses
+20 chains: chains 4s to 4s+3 in slice s, chains 16 to 18 in the top's
+``clk`` domain and chain 19 in its ``ctrl_clk`` domain. Until scan insertion
+the scan outputs are tied low.

@@ -1,0 +1,1 @@
+`define MLSE_STATES 16
