@@ -79,7 +79,7 @@ LSB, halves rounded up. The sum needs 16 bits and E fits in 12.
 
 For sample y the branch metric is
 
-   d = y - E,  BM = 1023 if |d| >= 64, else (d * d) >> 2
+   d = y - E,  BM = 1023 if abs(d) >= 64, else (d * d) >> 2
 
 All 64 branch metrics BM[a_k][a_k-1][a_k-2] are formed for every sample.
 A slice latches the three taps with the first sample of a block and uses them
@@ -229,8 +229,9 @@ in that order computes
 where ``>>`` is an arithmetic shift, R = 2^(mu-1) for mu from 1 to 15 and 0
 for mu = 0, and sat12 clamps to -2048 to 2047. All three updates of one k
 use the e and the taps from before that k. Without R the shift rounds
-toward minus infinity and every tap settles about (2^mu - 1)/2^(mu+1) tap
-LSB low.
+toward minus infinity, each update is biased low by (2^mu - 1)/2^(mu+1)
+tap LSB, and with E[A^2] = 5 every tap settles about (2^mu - 1)/10 tap LSB
+low.
 
 When ``LMS_FREEZE`` is set at the start of block b's update, the update is
 skipped and the taps stay as they are. ``LMS_MU`` is also read at the start
@@ -311,13 +312,18 @@ bypassed so that the pin controls the internal reset directly.
      - the AXI4-Lite slave; any transaction in progress is dropped without a response
 
 The minimum covers the two synchronizer stages, the reset pipeline and the
-control domain's view of the core reset. While ``rst_n`` is in effect
+control domain's view of the core reset. A reset is in effect from the
+cycle in which the synchronized reset reaches the logic, two to three
+cycles after the pin falls, until it releases, four to five cycles after
+the pin rises. A transfer accepted before the reset takes effect is lost
+with the rest of the data in flight. While ``rst_n`` is in effect
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. While either reset is in
 effect ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,
 because most registers live in the core domain. A reset of the control
 domain alone leaves the datapath, the taps and the stream running. A reset
-of the core domain alone leaves the control domain's settings, but the
-registers held in the core return to their reset values.
+of the core domain alone returns every register to its reset value, since
+all registers live in the core, while the AXI4-Lite slave keeps its state
+and still gives a response that was waiting.
 
 Clock gating and scan
 ---------------------

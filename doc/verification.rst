@@ -1,0 +1,374 @@
+Verification
+============
+
+The decisions of Parakeet-MLSE depend only on the sample stream and the
+register writes, never on handshake timing, because every block uses the
+taps of a fixed earlier update (W_(b-11)). One bit-exact model therefore
+predicts the whole output stream, the overlap count, the block count and the
+final taps, and every simulation of the design is compared with it beat by
+beat. Timing, layout, power and the physical targets are judged by the
+sign-off tool and by a few scripts of the project's own.
+
+Results are not stated here. Each run that decides something is recorded
+in runs/, and a target that is not met yet stands in signoff/pending or
+tb/pending with its figure.
+
+Reference model
+---------------
+
+model/mlse_model.py implements the specification bit for bit, for both
+trellis sizes (``STATES`` = 16 and 8), in plain Python with the standard
+library only. It covers the expected levels and branch metrics with their
+saturation, add-compare-select with the modulo comparison and the
+lowest-index tie rule, the per-survivor bit of the reduced-state trellis,
+the survivor rows as the memory holds them, the best end state and the
+240-step traceback. At the block level it models the blocking into
+256-symbol blocks, the splicing into output beats, the overlap count, the
+``BLOCKS`` count, the LMS update with its rounding term, ``LMS_MU`` and
+``LMS_FREEZE``, and the twelve-entry tap history.
+
+model/test_model.py (pytest) tests the model itself:
+
+- The expected levels round halves up, and the branch metric saturates at
+  \|d\| >= 64.
+- On short blocks the full-state trellis finds the same least metric as an
+  exhaustive search over all symbol sequences, and the reduced-state
+  traceback returns a path with the metric that it reports.
+- The modulo path metrics equal unbounded ones taken modulo 8192, and their
+  spread stays within the bound of 2046 that the specification derives.
+- A noiseless stream gives decisions equal to the sent symbols and no
+  overlap disagreement.
+- With the rounding term the settled taps lie within 1 tap LSB of the
+  channel, and a plain shift settles about (2^mu - 1)/10 tap LSB low (R10).
+- Blocks 0 to 11 use W_0, and blocks 12 and 13 use W_1 and W_2 (R12).
+- The committed cases agree with the model.
+
+Test cases
+----------
+
+model/make_cases.py generates every case from fixed seeds into tests/cases/,
+and the files are committed with it. The file formats are described in
+tests/cases/README.rst. Every stream case exists for both trellis sizes
+(``NAME_s16`` and ``NAME_s8``) and ends exactly at the end of a block, so
+every output beat is expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - case
+     - content
+     - used for
+   * - ``workload``
+     - The peak workload of the specification over 64 blocks, with the taps
+       preloaded to the channel and ``LMS_MU`` = 8.
+     - throughput, power activity, exact stream, overlap count
+   * - ``clean``
+     - The same channel without noise, 24 blocks. Every decision equals the
+       sent symbol and ``OVERLAP_ERRORS`` stays 0.
+     - overlap pairing (R2)
+   * - ``lms``
+     - 60 blocks of channel (24, 8, -4) and then 60 of (22, 10, -2) at
+       26 dB, taps starting at their reset values, ``LMS_MU`` = 6. The
+       generator fails unless the model's final taps lie within 16 tap LSB
+       of the second channel.
+     - convergence and tracking (R10, R12)
+   * - ``frozen``
+     - Channel (24, 8, -4) at 20 dB with the taps preloaded off the channel
+       and ``LMS_FREEZE`` set. The final taps equal the preload.
+     - freeze
+   * - ``short``
+     - Eight blocks of the peak workload.
+     - resets, registers, drain, BIST
+   * - ``slice_s16``, ``slice_s8``
+     - Twelve single blocks for the slice alone, with mixed channels, SNRs
+       down to 8 dB and taps near full scale, so that the expected levels
+       and the branch metric saturation are exercised.
+     - slice unit test
+
+Top-level testbench
+-------------------
+
+tb/parakeet_mlse_tb.sv (module ``parakeet_mlse_tb``) is written from the
+specification and the model's cases, not from the RTL, by an engineer who
+does not write the RTL. It instantiates the block once as ``dut``, runs
+under Verilator with ``--binary --timing`` and reads the trellis size from
+rtl/mlse_config.vh, so it loads the cases of that size and checks
+``ID[7:0]`` against it. Each run is selected by ``+test=NAME``, ends with
+``BENCH PASS`` or ``BENCH FAIL``, reports every mismatch with ``$error`` and
+has a watchdog. Inputs change away from the active clock edge, and random
+choices come from ``$urandom`` with a fixed default seed that ``+seed=``
+replaces. All runs together must stay under 40 seconds, because gate
+simulation and mutant runs repeat them many times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 45 42
+
+   * - run
+     - stimulus and checks
+     - requirement or finding
+   * - ``workload``
+     - The ``workload`` case with the input always valid and
+       ``m_axis_tready`` high, after the taps and ``CONTROL`` are written
+       over AXI4-Lite. Every output beat, ``OVERLAP_ERRORS``, ``BLOCKS``
+       and the final taps are compared with the case. The run prints
+       ``FIGURE symbols_per_cycle``, measured over whole rounds of four
+       blocks in steady state, and ``FIGURE cycles``. It also gives the
+       activity for the sign-off power run.
+     - requirements 1 to 3, throughput of 3.5 symbols per cycle, R2, R5
+   * - ``backpressure``
+     - Random gaps in ``s_axis_tvalid`` and ``m_axis_tready``, with long
+       stalls and every-other-cycle toggling among the patterns. The stream
+       must equal the case exactly. Assertions hold ``m_axis_tvalid`` high
+       and ``m_axis_tdata`` stable until each beat is accepted.
+     - R5, R12, AXI4-Stream rules
+   * - ``resets``
+     - Each reset alone in mid-traffic. After a core reset the stream
+       restarts at symbol 0 and matches the case fed again from its start.
+       After a control reset alone the stream continues and matches
+       exactly. An AXI4-Lite access is requested in the first cycle after
+       each reset ends. Both resets at their minimum length, alone and
+       together, from a random start, and a reset asserted in each cycle
+       of a register transfer between ``clk`` and ``ctrl_clk``. No port
+       accepts a transfer during a reset, and ``m_axis_tvalid`` is low
+       during a core reset.
+     - reset rules of the specification, R6
+   * - ``bist``
+     - BIST started through ``BIST_CONTROL`` in mid-traffic with
+       ``m_axis_tready`` low and a beat presented. The beat stays
+       presented and unchanged, no other decision leaves during BIST,
+       ``BIST_STATUS`` shows ``BUSY`` and then ``DONE`` with no fail bit,
+       and the stream restarts at symbol 0.
+     - requirement 5, R3, R11
+   * - ``registers``
+     - Reset value and access type of every register, ``SLVERR`` for an
+       unmapped address and a partial strobe, the ``ID`` word, and the
+       collisions of :doc:`interface` that a testbench can provoke (write
+       and read in the same cycle, ``START`` while BIST runs, clearing
+       ``OVERLAP_ERRORS``).
+     - requirement 1, register map
+   * - ``lms``
+     - The ``lms`` case, with the final taps equal to the model's and
+       within 16 tap LSB of the second channel, and the ``frozen`` case,
+       with the taps unchanged.
+     - requirement 2, R10, R12
+   * - ``drain``
+     - The ``short`` case, after which the input stops. Every decision up
+       to the end of the last block leaves, and nothing more.
+     - R1
+   * - ``overlap``
+     - The ``clean`` case at full rate and at a low input rate, with
+       ``OVERLAP_ERRORS`` at 0.
+     - requirement 2, R2
+
+Unit tests
+----------
+
+tests/slice/ runs ``mlse_slice`` alone against the slice vectors for both
+trellis sizes, with blocks back to back and with random gaps in the
+samples. It checks every decision and the ``dec_first`` and ``dec_tail``
+flags, and runs the slice's BIST on fault-free memory models.
+
+tests/control/ tests the control modules on their own:
+
+- ``march_c`` against a correct memory model, which must end with ``done``
+  and no fail, and against faulty ones (a stuck-at bit, a coupling fault and
+  an address fault), each of which must end with ``fail`` set. This is the
+  evidence that the March C- engines detect a faulty memory, which the
+  fault-free memory models of the testbench cannot show.
+- ``csr`` against a core-side responder: reads, writes, ``SLVERR``,
+  write and read in the same cycle, readies low during either reset and
+  while the core is in reset, a reset in the middle of a transaction,
+  back-to-back transactions and random handshake delays.
+- ``reset_sync``: the assertion and release timing, and the bypass in
+  ``test_mode``.
+
+Assertions in the design
+------------------------
+
+Immediate assertions in the RTL guard hazards that the design rules out but
+a fault could bring back. A failed assertion fails the testbench run in
+which it trips, on the RTL and on the netlists alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - unit
+     - condition
+     - finding
+   * - ``splicer``
+     - A packer never overwrites a row register whose row is still
+       waiting for its write.
+     - R5
+   * - ``mlse_slice``
+     - A traceback is never still running when the trellis would write
+       its survivor memory.
+     - survivor timing
+   * - ``mlse_slice``
+     - No sample arrives while the slice runs BIST.
+     - R3
+
+These assertions are planned with the RTL of the slice and of the top,
+which is not complete yet. The AXI4-Stream rule on ``m_axis`` is asserted
+in the testbench, not in the design.
+
+Sign-off
+--------
+
+The ``signoff`` command judges each level with its own configuration,
+signoff/mlse_slice.toml and signoff/parakeet_mlse.toml, which include the
+locked limits files. The configurations and the design descriptions under
+designs/ are planned. The slice is signed off first, and the top then
+takes the slice's views. The checks that apply are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - checks
+     - what they establish here
+   * - ``lock``, ``design``
+     - The limits files equal the locked copies, and the design description
+       is true of the sources.
+   * - ``bench``
+     - Every testbench run passes on the RTL with ``clk`` at 1.25 ns.
+   * - ``gatesim``
+     - Every run passes on the synthesized and on the final netlist, from
+       three random starts and from all ones. The ``bist`` run on the final
+       netlist is the evidence that memory BIST passes in gate simulation.
+   * - ``coverage``
+     - All runs together reach 90% of the RTL's lines and of its branches.
+   * - ``mutants``
+     - The runs catch 26 of 30 mutants drawn over all modules and 14 of 20
+       more in control logic.
+   * - ``size``, ``equiv``, ``rtl``, ``structure``
+     - The synthesized netlist is within 1.5 times the planned cells, and
+       the final netlist is proved equal to it and to the RTL, with scan
+       compared in functional mode.
+   * - ``crossings``
+     - The reset pins enter two-flop synchronizers, with a separate entry
+       for the bypass in ``test_mode``. ``ctrl_clk`` is generated from
+       ``clk``, so the paths between them are timed and not treated as
+       crossings.
+   * - ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - Setup and hold in ``func`` and ``scan_shift`` at the slow and fast
+       corners with extracted parasitics and 5% derate. The constraints are
+       no easier than the locked limits, nothing is unconstrained, and
+       every exception has a written reason.
+   * - ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``
+     - Legal placement with taps, macros on the grid, connected supplies,
+       and routing without violations within the layer limits (M5 in the
+       slice, M7 at the top).
+   * - ``power``, ``ir``
+     - Power of the final netlist on the ``workload`` run with the
+       required SRAM figures added, and the static drop per rail within
+       0.5% in the slice and 1.9% at the top.
+   * - ``drc``, ``lvs``
+     - The flow's KLayout deck finds no class of error beyond a stock
+       block's, and the GDS traces to every pin.
+   * - ``goals``, ``levels``, ``record``
+     - ``bench_symbols_per_cycle`` is at least 3.5, the slice has passed at
+       its own level on the same GDS and RTL, and the main figures agree
+       with runs/signoff.csv.
+
+Scripts of the project
+----------------------
+
+The sign-off tool leaves some targets to the project. The scripts below
+cover them, and all of them are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 60 15
+
+   * - script
+     - check
+     - status
+   * - scan shift simulation
+     - A pattern is shifted through each of the 20 chains of the final
+       netlist in ``scan_shift`` and must arrive intact at ``scan_out``.
+     - planned
+   * - four-state reset simulation
+     - Icarus simulation of the netlist from an unknown state. After the
+       resets no control output (stream handshakes, AXI4-Lite readies and
+       valids) may be unknown.
+     - planned
+   * - flat timing
+     - The final netlists and parasitics of the top and the four slice
+       instances are linked and timed flat in both modes at both corners,
+       because sign-off at the top sees the slice only through its Liberty
+       view.
+     - planned
+   * - utilization and SLVT share
+     - The slices start at 52% utilization, and SLVT cells are at most 25%
+       of all cells.
+     - planned
+   * - per-instance IR report
+     - For each rail and each slice instance, the top's drop at the
+       instance plus the slice's own drop, scaled to 1.25 times peak power,
+       must stay within 3% of 0.7 V.
+     - planned
+   * - floorplan and pin order check
+     - The placed design and the flow settings keep the outline, the
+       keep-outs, the macro orientations, the routing layers and the pin
+       sides and order of flow/parakeet_mlse.pins. A bad input is kept to
+       show that the check fails.
+     - planned
+
+Continuous integration
+----------------------
+
+CI runs on every landing. It runs the model's tests, checks that the
+committed cases are current, runs the slice and control unit tests, runs
+``signoff run --only lock,design,bench`` at both levels, takes the slice
+through global placement, runs ``signoff run --early`` at both levels and
+runs the floorplan check on the design and on its bad input. Mutants join
+CI from the first landing whose testbench passes, and coverage from RTL
+freeze. ``make signoff`` (planned) rebuilds every level from a clean
+checkout and runs the sign-off tool and the scripts above. It takes hours
+and runs outside CI.
+
+Requirements and evidence
+-------------------------
+
+Numbers in parentheses are the items of the Parakeet-MLSE requirements and
+of their exit criteria.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requirement
+     - evidence
+   * - streams and control port (1)
+     - every testbench run, ``registers``, sign-off ``sdc``
+   * - staging, dealing, splicing, overlap count and LMS (2)
+     - ``workload``, ``backpressure``, ``overlap``, ``lms``, ``drain``
+       against the model
+   * - slice trellis and traceback, 3.5 symbols per cycle (3)
+     - tests/slice/, ``workload`` with the goal
+       ``bench_symbols_per_cycle``
+   * - size and trellis states (4)
+     - sign-off ``size``, cell counts in runs/
+   * - scan, clock gating and memory BIST (5)
+     - ``bist``, tests/control/ (March C- on faulty memories), ``gatesim``,
+       scan shift simulation
+   * - outline, utilization, channels, pins and layers (6)
+     - floorplan and pin order check, sign-off ``routing``
+   * - bumps and IR drop per slice instance (7)
+     - sign-off ``ir`` at both levels, per-instance IR report
+   * - timing targets and SLVT share (8)
+     - sign-off timing checks, flat timing, SLVT share script
+   * - resets alone and together, at minimum length and in mid-transfer
+     - ``resets``, four-state reset simulation, ``gatesim`` from random
+       starts
+   * - one clean run (exit criterion 1)
+     - ``make signoff`` with SIGNOFF PASS at both levels and every script
+       passing
+   * - IR per rail and instance (exit criterion 2)
+     - per-instance IR report, sign-off ``ir`` of the top
+   * - BIST on the final netlist (exit criterion 3)
+     - ``gatesim`` of the ``bist`` run
