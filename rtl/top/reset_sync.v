@@ -1,0 +1,29 @@
+module reset_sync (
+    input  wire clk,
+    input  wire rst_pin_n,
+    input  wire test_mode,
+    output wire rst_n_early,
+    output wire rst_n
+);
+
+    wire synced_n;
+    reg  delay_n;
+    reg  internal_n;
+
+    sync u_sync (
+        .clk(clk),
+        .d(rst_pin_n),
+        .q(synced_n)
+    );
+
+    // reset pipeline
+    always @(posedge clk) begin
+        delay_n <= synced_n;
+        internal_n <= delay_n;
+    end
+
+    // the pin drives both resets directly in test mode
+    assign rst_n_early = test_mode ? rst_pin_n : synced_n;
+    assign rst_n = test_mode ? rst_pin_n : internal_n;
+
+endmodule
