@@ -75,7 +75,9 @@
   "spec": "doc/specification.rst",
   "model": "model/mlse_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -243,9 +243,13 @@ b up to 11 and W_(b-11) from block 12 on, that is the taps left by block
 b-12's update. The top keeps the last twelve W in a history. The update
 of block b-12 is always complete before block b can start, because blocks
 b-8 and b-4 run between them in the same slice and each trellis takes 256
-cycles, while an update is complete less than 320 cycles after the end of
-its block's trellis. The dealer still waits for W_(b-11) before it starts
-block b. With this rule the decisions are a function of the sample stream
+cycles, so block b starts at least 512 cycles after the end of block b-12's
+trellis. Block b-12's decisions of symbols 22 to 31 leave its slice less
+than 300 cycles after the end of its trellis, and an update takes 42
+cycles. Updates of blocks that end close together, as the first four
+blocks after a restart do, wait for each other in block order. The dealer
+still waits for W_(b-11) before it starts block b, so a late update can only
+cost throughput, never change a decision. With this rule the decisions are a function of the sample stream
 and the register writes alone, whatever the handshake timing.
 
 A software write to a ``TAP`` register replaces the working tap. Written
@@ -312,10 +316,14 @@ bypassed so that the pin controls the internal reset directly.
      - the AXI4-Lite slave; any transaction in progress is dropped without a response
 
 The minimum covers the two synchronizer stages, the reset pipeline and the
-control domain's view of the core reset. A reset is in effect from the
-cycle in which the synchronized reset reaches the logic, two to three
-cycles after the pin falls, until it releases, four to five cycles after
-the pin rises. A transfer accepted before the reset takes effect is lost
+control domain's view of the core reset. The core's pipeline is four
+flops deep and the control domain's two. A reset is in effect from the
+cycle in which the synchronized reset reaches the logic until it releases,
+six to seven ``clk`` cycles after each edge of ``rst_n`` and four to five
+``ctrl_clk`` cycles after each edge of ``ctrl_rst_n``. The stream handshakes
+and the AXI4-Lite readies already fall with the output of the core's
+synchronizer, four cycles before the core logic resets, so that nothing is
+accepted that the reset would then clear. A transfer accepted before the reset takes effect is lost
 with the rest of the data in flight. While ``rst_n`` is in effect
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. While either reset is in
 effect ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,

@@ -1,1 +1,1 @@
-`define MLSE_STATES 16
+`define MLSE_STATES 8

@@ -18,6 +18,15 @@ sdc = ["constraints/mlse_slice.scan_shift.sdc"]
 name = "fakeram7_256x32"
 model = "tb/models/fakeram7_256x32.v"
 
+# the top's memories, needed only by the top-level bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = "tb/models/fakeram_256x64.v"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = "tb/models/fakeram7_128x64.v"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

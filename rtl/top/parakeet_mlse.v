@@ -47,7 +47,11 @@ module parakeet_mlse (
     wire core_rst_n;
     wire ctrl_internal_rst_n;
 
-    reset_sync u_core_reset (
+    // the core's pipeline is four deep so that the AXI4-Lite readies, which
+    // fall with the synchronizer's output, are low before the core resets
+    reset_sync #(
+        .DELAY(4)
+    ) u_core_reset (
         .clk(clk),
         .rst_pin_n(rst_n),
         .test_mode(test_mode),

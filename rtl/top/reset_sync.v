@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+    parameter DELAY = 2
+) (
     input  wire clk,
     input  wire rst_pin_n,
     input  wire test_mode,
@@ -6,9 +8,8 @@ module reset_sync (
     output wire rst_n
 );
 
-    wire synced_n;
-    reg  delay_n;
-    reg  internal_n;
+    wire             synced_n;
+    reg  [DELAY-1:0] delay_n;
 
     sync u_sync (
         .clk(clk),
@@ -18,12 +19,11 @@ module reset_sync (
 
     // reset pipeline
     always @(posedge clk) begin
-        delay_n <= synced_n;
-        internal_n <= delay_n;
+        delay_n <= {delay_n[DELAY-2:0], synced_n};
     end
 
     // the pin drives both resets directly in test mode
     assign rst_n_early = test_mode ? rst_pin_n : synced_n;
-    assign rst_n = test_mode ? rst_pin_n : internal_n;
+    assign rst_n = test_mode ? rst_pin_n : delay_n[DELAY-1];
 
 endmodule

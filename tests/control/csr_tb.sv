@@ -47,7 +47,11 @@ module csr_tb;
     wire  ctrl_rst_n;
     logic core_ready = 1'b0;
 
-    reset_sync u_core_reset (
+    // the core's pipeline is four deep so that the AXI4-Lite readies, which
+    // fall with the synchronizer's output, are low before the core resets
+    reset_sync #(
+        .DELAY(4)
+    ) u_core_reset (
         .clk(clk),
         .rst_pin_n(core_pin_n),
         .test_mode(1'b0),
@@ -252,17 +256,15 @@ module csr_tb;
         core_ready_seen <= core_ready;
     end
 
-    // readies and valids are cut by the control reset, and by the core reset after at most one clk cycle
+    // readies and valids are cut by the control reset, and no ready is high while the core is in reset
     always @(negedge clk) begin
         if (!ctrl_rst_n && (awready || wready || arready || bvalid || rvalid)) begin
             error("ready or valid high during the control reset");
         end
-        if ((awready || arready) && !core_rst_n) begin
+        if ((awready || wready || arready) && !core_rst_n) begin
             overlap_cycles++;
             overlap_run++;
-            if (!last_core_rst_n) begin
-                error("ready high in the second clk cycle of the core reset");
-            end
+            error("ready high while the core is in reset");
         end else begin
             overlap_run = 0;
         end
