@@ -2,7 +2,7 @@ include = "signoff/mlse_slice.limits.toml"
 design = "designs/mlse_slice.json"
 
 [files]
-synth = "build/mlse_slice/1_synth.v"
+synth = "build/mlse_slice/synth.v"
 odb = "build/mlse_slice/6_final.odb"
 gds = "build/mlse_slice/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/parakeet_mlse.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/parakeet_mlse/1_synth.v"
+synth = "build/parakeet_mlse/synth.v"
 odb = "build/parakeet_mlse/6_final.odb"
 gds = "build/parakeet_mlse/6_final.gds"
 

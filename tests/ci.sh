@@ -34,7 +34,7 @@ step signoff_slice_bench signoff run signoff/mlse_slice.toml --only lock,design,
 step signoff_top_bench signoff run signoff/parakeet_mlse.toml --only lock,design,bench --out build/ci/signoff_top_bench
 step slice_flow make ci-flow
 step slice_early signoff run signoff/mlse_slice.toml --early build/mlse_slice/3_place.odb --out build/ci/signoff_slice_early
-step top_early signoff run signoff/parakeet_mlse.toml --early build/parakeet_mlse/1_synth.v --out build/ci/signoff_top_early
+step top_early signoff run signoff/parakeet_mlse.toml --early build/parakeet_mlse/synth.v --out build/ci/signoff_top_early
 step floorplan_check make check-floorplan
 step floorplan_check_fails_on_bad_input make check-floorplan-bad
 

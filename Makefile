@@ -1,0 +1,135 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -threads 8 -exit
+YOSYS := yosys -q -c
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+SLICE := mlse_slice
+TOP := parakeet_mlse
+
+SLICE_RTL := rtl/mlse_config.vh $(sort $(wildcard rtl/common/*.v rtl/slice/*.v))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.v))
+SETTINGS := flow/settings.tcl
+
+# trellis size for a synthesis other than the RTL's default, e.g. make slice-synth STATES=8
+STATES ?=
+
+# a stage runs only when the content of its inputs, or of the stage before it, has changed. Its stamp keeps
+# the hash of those inputs, so a build folder brought back from elsewhere resumes at the stage that changed.
+# run_stage level, stage, inputs, command
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@sums=$$(sha256sum $(3)) || exit 1; \
+	hash=$$( { echo "STATES=$(STATES)"; echo "$$sums"; } | sha256sum | cut -c1-64 ); \
+	stamp=build/$(1)/$(2).stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	    echo "$(1) $(2): up to date"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "$(1) $(2): running, log in build/$(1)/logs/$(2).log"; \
+	    start=$$(date +%s); \
+	    if ! ( $(4) ) > build/$(1)/logs/$(2).log 2>&1; then \
+	        tail -n 20 build/$(1)/logs/$(2).log; \
+	        echo "$(1) $(2): failed"; \
+	        exit 1; \
+	    fi; \
+	    echo "$$hash" > $$stamp; \
+	    echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
+	top-synth top-floorplan top-pdn top-scan top-place ci-flow check-floorplan check-floorplan-bad \
+	cell-counts clean
+
+all: top-place check-floorplan
+
+slice: slice-place slice-views slice-image
+
+top: top-place
+
+# slice
+slice-synth:
+	$(call run_stage,$(SLICE),synth,$(SLICE_RTL) flow/synth.tcl $(SETTINGS), \
+		LEVEL=$(SLICE) STATES=$(STATES) SYNTH_OUT=build/$(SLICE) $(YOSYS) flow/synth.tcl)
+
+slice-floorplan: slice-synth
+	$(call run_stage,$(SLICE),floorplan,build/$(SLICE)/synth.stamp flow/floorplan.tcl flow/$(SLICE).pins \
+		constraints/$(SLICE).func.sdc $(SETTINGS), LEVEL=$(SLICE) $(OPENROAD) flow/floorplan.tcl)
+
+slice-pdn: slice-floorplan
+	$(call run_stage,$(SLICE),pdn,build/$(SLICE)/floorplan.stamp flow/pdn.tcl $(SETTINGS), \
+		LEVEL=$(SLICE) $(OPENROAD) flow/pdn.tcl)
+
+slice-scan: slice-pdn
+	$(call run_stage,$(SLICE),scan,build/$(SLICE)/pdn.stamp flow/scan.tcl $(SETTINGS), \
+		LEVEL=$(SLICE) $(OPENROAD) flow/scan.tcl)
+
+slice-place: slice-scan
+	$(call run_stage,$(SLICE),place,build/$(SLICE)/scan.stamp flow/place.tcl constraints/$(SLICE).func.sdc \
+		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD) flow/place.tcl)
+
+# one session a corner, so that no view takes another corner's delays
+slice-views: slice-place
+	$(call run_stage,$(SLICE),views,build/$(SLICE)/place.stamp flow/views.tcl constraints/$(SLICE).func.sdc \
+		$(SETTINGS), for corner in SS TT FF; do LEVEL=$(SLICE) CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+
+slice-image: slice-place
+	$(call run_stage,$(SLICE),image,build/$(SLICE)/place.stamp flow/layout_image.py $(SETTINGS), \
+		LEVEL=$(SLICE) $(PYTHON) flow/layout_image.py build/$(SLICE)/3_place.def build/$(SLICE)/3_place.png)
+
+# top, with the placed slice's abstract and timing views
+top-synth:
+	$(call run_stage,$(TOP),synth,$(TOP_RTL) flow/synth.tcl $(SETTINGS), \
+		LEVEL=$(TOP) STATES=$(STATES) SYNTH_OUT=build/$(TOP) $(YOSYS) flow/synth.tcl)
+
+top-floorplan: top-synth slice-views
+	$(call run_stage,$(TOP),floorplan,build/$(TOP)/synth.stamp build/$(SLICE)/views.stamp flow/floorplan.tcl \
+		flow/$(TOP).pins constraints/$(TOP).func.sdc $(SETTINGS), LEVEL=$(TOP) $(OPENROAD) flow/floorplan.tcl)
+
+top-pdn: top-floorplan
+	$(call run_stage,$(TOP),pdn,build/$(TOP)/floorplan.stamp flow/pdn.tcl $(SETTINGS), \
+		LEVEL=$(TOP) $(OPENROAD) flow/pdn.tcl)
+
+top-scan: top-pdn
+	$(call run_stage,$(TOP),scan,build/$(TOP)/pdn.stamp flow/scan.tcl $(SETTINGS), \
+		LEVEL=$(TOP) $(OPENROAD) flow/scan.tcl)
+
+top-place: top-scan
+	$(call run_stage,$(TOP),place,build/$(TOP)/scan.stamp flow/place.tcl constraints/$(TOP).func.sdc \
+		$(SETTINGS), LEVEL=$(TOP) $(OPENROAD) flow/place.tcl)
+
+# CI: the slice through global placement, failing on what the placement must never carry
+ci-flow: slice-scan
+	@mkdir -p build/$(SLICE)/logs
+	LEVEL=$(SLICE) $(OPENROAD) flow/ci.tcl 2>&1 | tee build/$(SLICE)/logs/ci.log; exit $${PIPESTATUS[0]}
+
+# floorplan and scan targets on the placed levels
+check-floorplan: top-place
+	LEVEL=$(SLICE) $(OPENROAD) flow/check_floorplan.tcl
+	LEVEL=$(TOP) $(OPENROAD) flow/check_floorplan.tcl
+
+# the check must fail on a pin order with two pins swapped
+check-floorplan-bad: slice-place
+	@if LEVEL=$(SLICE) PINS=tests/floorplan/swapped.pins $(OPENROAD) flow/check_floorplan.tcl \
+		> build/$(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a swapped pin order"; exit 1; \
+	fi
+	@grep -F -f tests/floorplan/swapped.expected build/$(SLICE)/logs/check_floorplan_bad.log \
+		|| { echo "check_floorplan failed, but not with the expected message"; exit 1; }
+
+# cell counts at both trellis sizes, each in a folder of its own
+cell-counts:
+	@for states in 16 8; do \
+	    for level in $(SLICE) $(TOP); do \
+	        mkdir -p build/counts/$$level.$$states; \
+	        LEVEL=$$level STATES=$$states SYNTH_OUT=build/counts/$$level.$$states $(YOSYS) flow/synth.tcl \
+	            > build/counts/$$level.$$states/synth.log 2>&1 || exit 1; \
+	        printf "%-14s STATES=%-3s %s\n" $$level $$states \
+	            "$$(grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' build/counts/$$level.$$states/synth_stat.txt)"; \
+	    done; \
+	done
+
+clean:
+	rm -rf build/$(SLICE) build/$(TOP) build/counts

@@ -1,0 +1,292 @@
+Floorplan, clocking and power grid
+==================================
+
+The block is a 2:1 rectangle whose long south edge faces the equalizer.
+The four slices stand in a row along the north, ``u_slice0`` to
+``u_slice3`` from west to east, and the top level's own logic and SRAMs
+fill a strip along the south edge under them. Every block pin is on the
+south edge, and every slice pin is on the slice's south edge, facing the
+strip. The slice is hardened once and placed four times, unmirrored, so its
+clock pin and its feed points are at the same place in every instance.
+
+The flow derives the outline from the synthesized netlist, so the figures
+below, which come from the 8-state netlist of runs/cell_counts.rst, follow
+the RTL until the outline is frozen.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - block outline
+     - 341.928 x 170.964 um
+   * - slice outline
+     - 75.816 x 116.640 um
+   * - slice core
+     - 73.656 x 114.480 um, 1.08 um inside the outline
+   * - slice pitch
+     - 86.016 um
+   * - channel between slices
+     - 10.200 um
+   * - strip height
+     - 50.292 um
+   * - west, east and north margins
+     - 4.032 um
+   * - block core
+     - 1.08 um inside the outline
+
+Derivation
+~~~~~~~~~~
+
+The slice core must hold the synthesized cells and the two survivor SRAMs
+at 52% utilization. With A the slice core area, d the inset of the core in
+the slice outline (1.08 um), c the channel (aimed at 10 um), s the strip
+height (at least 50 um) and m the margin, the block is 2m + 4(w + 2d) + 3c
+wide and s + (h + 2d) + m high for a slice core of w by h. Setting the width
+to twice the height with wh = A gives
+
+   4w\ :sup:`2` + (4d + 3c - 2s) w - 2A = 0
+
+so the 2:1 outline, the channels and the strip fix the slice's aspect ratio.
+The core width is rounded to the 0.054 um site and the height up to the
+0.27 um row. The slice pitch (slice width plus channel) is then rounded up
+to a multiple of 1.536 um, which holds eight M7 strap pairs on whole M7
+tracks and keeps the slice origins on the M5 tracks, so the channel ends
+between 10 and 11.536 um. The block width follows from the pitch, the
+height is half the width, and the strip takes what the slices and the
+north margin leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - slice cells at synthesis
+     - 29,816 cells, 3,677.0 um2
+   * - survivor SRAMs (two fakeram7_256x32)
+     - 702.2 um2
+   * - slice core at 52%
+     - 8,421.5 um2, built as 8,432.1 um2 (51.93%)
+   * - slice core width from the equation
+     - 73.656 um
+   * - slice pitch, channel
+     - 86.016 um, 10.200 um
+   * - block width, height
+     - 341.928 um, 170.964 um
+   * - strip
+     - 50.292 um for 42 um SRAMs
+
+The strip has to take the 42 um sample SRAMs unrotated, with a 2 um keep-out
+above and below and room for the pin escape along the south edge and for the
+slice pins along the north side of the strip, which gives the 50 um target.
+The top's own cells (about 3,000 um2) and SRAMs (1,766 um2) use about a
+quarter of the strip and the channels.
+
+Slice
+-----
+
+The two survivor SRAMs sit in the north-west and north-east corners of the
+slice core, flush with its edges. The west one is mirrored (MY), so both pin
+edges face the traceback logic between them. The branch metric units are
+placed near the sample pins in the south, and the add-compare-select array
+takes the middle. Every macro has a 2 um halo, and the rows within 2 um of a
+macro are cut. TAPCELL_ASAP7_75t_L taps are placed every 25 um along each row
+and as end caps, after the macros.
+
+Slice pins are on M5 on the south edge in the order of flow/mlse_slice.pins.
+``clk`` is placed at the middle of the edge, the pins listed before it are
+spread evenly to its west and those listed after it to its east, on M5
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, west to east
+     - pins
+   * - test inputs
+     - ``scan_in[3:0]``, ``scan_en``, ``test_mode``
+   * - taps
+     - ``tap_h0``, ``tap_h1``, ``tap_h2``, bit 0 first
+   * - samples
+     - ``smp_first``, ``smp_valid``, ``smp_data[7:0]``
+   * - clock and reset
+     - ``clk`` (middle of the edge), ``rst_n``
+   * - decisions
+     - ``dec_valid``, ``dec_first``, ``dec_tail``, ``dec_data[1:0]``
+   * - memory test
+     - ``bist_start``, ``bist_done``, ``bist_fail[1:0]``
+   * - test outputs
+     - ``scan_out[3:0]``
+
+Top
+---
+
+The slices are found by their master and placed in name order at the
+slice pitch, with their south edges on the top of the strip. The strip
+follows the data flow from west to east. The two sample SRAMs
+(fakeram_256x64) stand unrotated side by side under slice 1, mirrored (MY)
+so that their pins face east towards the dealer, with a 10 um gap that takes
+the west SRAM's pin escape. The decision SRAM (fakeram7_128x64) sits under
+the west half of slice 2 at the top of the strip, next to the decision pins,
+with its pins facing west. Halos, cut rows and taps are as in the slice,
+and the slices get the same 2 um halo.
+
+Block pins are on M5 on the south edge in the order of
+flow/parakeet_mlse.pins, which is also the pin order handed to the
+equalizer's owner. ``clk`` is placed under the middle of slice 2 (x =
+213.972 um). The sample lanes, handshakes and decisions are spread evenly
+to its west, and ``rst_n``, ``ctrl_clk``, ``ctrl_rst_n``, the AXI4-Lite
+ports and the test ports to its east.
+
+Clocking
+--------
+
+``clk`` enters under the middle of slice 2, directly below slice 2's own
+clock pin, so the top's tree starts near the middle of the strip. Every
+slice has its clock pin at the middle of its south edge. ``ctrl_clk`` enters
+next to ``clk``, and its registers sit at the east end of the strip beside
+the AXI4-Lite pins.
+
+Placement is timed with ideal clocks and the clock uncertainty, at the slow
+corner. The slice's timing views at this stage have no clock tree, so their
+clock-tree path is the delay of the unbuffered clock gates and is only a
+placeholder. Views written from the slice's own tree replace them.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - slice
+     - top
+   * - M1, M2
+     - cell rails, 0.018 um on the 0.54 um rows
+     - the same in the strip and channels
+   * - M5
+     - straps 0.12 um wide, pairs every 5.4 um, crossing the SRAMs' M4 pins
+     - the same in the strip
+   * - M6
+     - straps 0.288 um wide, pairs every 5.4 um; the slice's supply pins
+     - the same in the strip
+   * - M7
+     - none
+     - straps 0.544 um wide, pairs every 10.752 um (an eighth of the slice
+       pitch), joining M8 to the M6 straps of the slices and the strip
+   * - M8
+     - none
+     - straps 1.6 um wide, pairs every 10 um
+   * - M9
+     - none
+     - straps 1.6 um wide, pairs every 10 um, under the bumps; the block's
+       supply pins
+
+Straps of one pair are VDD then VSS, west to east or south to north. The
+vias between M6 and M7 are cut at a 0.078 um pitch and those between M8 and
+M9 at 0.114 um, because the stock via arrays break the V6 and V8 spacing
+rules. The slices route signals on M2 to M5 and the top on M2 to M7, so the
+sparse M7 straps leave most of M7 to the top's vertical signal tracks over
+the slices.
+
+Bumps
+~~~~~
+
+VDD and VSS bumps stand on a 50 um grid over the block, alternating like a
+checkerboard (VDD where the column and row indices have an even sum), with
+16 um pads landing on M9. The phase is fixed with the outline: one column
+passes through the middle of the block (x = 20.964 um plus multiples of
+50 um) and two rows are centred on the slices (y = 33.612, 83.612 and
+133.612 um). Each slice instance then has at least one whole pad of each
+rail over it (two in ``u_slice0`` and ``u_slice3``, one in ``u_slice1`` and
+``u_slice2``), and the power grid stage fails if any instance has none. The M9 pairs
+are aligned to the bump columns, so every pad covers two M9 straps of its
+own rail.
+
+The power grid stage writes the pads to build/parakeet_mlse/bumps.csv and
+the points on the M9 straps under each pad to build/parakeet_mlse/bumps.toml,
+as ``power.sources`` for the top's sign-off.
+
+IR drop between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two grids add. Of the 2.4% allowed at peak power, 0.5% is
+the slice's and 1.9% the top's. The slice's own IR run is fed only where the
+top's M7 straps cross the slice's M6 straps, so the drop along each M6 strap
+between two M7 straps is counted in the slice's share. For that the M7
+pattern is fixed relative to every slice origin: the first VDD strap starts
+2.0 um from the slice's west edge, its VSS strap 1.544 um further east, and
+the pairs repeat every eighth of the slice pitch. Because the pitch is a
+whole number of strap pairs, every instance sees the same offsets, and the
+top's power grid stage checks that the straps over each instance match.
+The slice's power grid stage writes the crossing points per rail, in slice
+coordinates, to build/mlse_slice/ir_sources.toml as ``power.sources`` for
+the slice's sign-off.
+
+Flow
+----
+
+Each stage is one Tcl script in flow/ that reads the previous checkpoint and
+writes its own in build/LEVEL/, with its log in build/LEVEL/logs/. The
+common settings are in flow/settings.tcl. A stage reruns only when the
+content of its inputs or of the stage before it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - checkpoint
+     - make target
+   * - synthesis
+     - synth.tcl
+     - synth.v
+     - slice-synth, top-synth
+   * - floorplan
+     - floorplan.tcl
+     - 2_1_floorplan.odb
+     - slice-floorplan, top-floorplan
+   * - power grid
+     - pdn.tcl
+     - 2_2_pdn.odb
+     - slice-pdn, top-pdn
+   * - scan flops
+     - scan.tcl
+     - 2_3_scan.odb
+     - slice-scan, top-scan
+   * - placement
+     - place.tcl
+     - 3_place.odb, 3_place.rpt
+     - slice-place, top-place
+   * - slice views
+     - views.tcl
+     - mlse_slice.lef, mlse_slice_SS.lib, _TT.lib, _FF.lib
+     - slice-views
+   * - slice picture
+     - layout_image.py
+     - 3_place.png
+     - slice-image
+
+Synthesis maps at the slow corner for delay against the 1,250 ps clock,
+without the stock adder map, with LVT cells for flops and ties and RVT and
+SLVT where they are faster. DFFHQx4 is barred, so flops map to DFFHQN, and
+the scan stage replaces each by the SDFH of the same drive, keeping its
+name, with SE on ``scan_en`` and SI on the flop's own QN until the chains
+are stitched. Each timing view is written in a session with that corner
+alone, from the SDC without its driving cell.
+
+``make ci-flow`` takes the slice through global placement and fails on a
+constraint that matches nothing, an unconstrained endpoint or missing port
+delay, a macro that is not fixed, off the grid, outside the core or
+overlapping another, and an unconnected supply pin or power grid.
+``make check-floorplan`` holds both placed levels to the floorplan and scan
+targets: slice utilization of 52% within one point at the floorplan, a halo
+and cleared rows round every macro, every pin on the south edge in the
+order of its pins file, the macro orientations, the routing and supply
+layers against the locked limits, and SDFH for every flop.
+``make check-floorplan-bad`` runs the same check on the pin order in
+tests/floorplan/swapped.pins, which has two pins swapped, and passes only if
+the check fails with the message in tests/floorplan/swapped.expected.

@@ -1,0 +1,194 @@
+source flow/settings.tcl
+if {[info exists ::env(PINS)]} {
+    set pins $::env(PINS)
+}
+set failures 0
+proc verdict {name ok detail} {
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc macros {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# utilization at the floorplan: netlist cells and macros over the core, before taps and scan
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $floorplan_db
+set floorplan_block [[$floorplan getChip] getBlock]
+set scale [expr {double([$floorplan_block getDbUnitsPerMicron])}]
+if {$level eq "mlse_slice"} {
+    set used 0.0
+    foreach inst [$floorplan_block getInsts] {
+        set master [$inst getMaster]
+        if {![string match TAPCELL* [$master getName]]} {
+            set used [expr {$used + [$master getWidth] * [$master getHeight] / $scale / $scale}]
+        }
+    }
+    set core [$floorplan_block getCoreArea]
+    set share [expr {$used / ([$core dx] * [$core dy] / $scale / $scale)}]
+    verdict utilization [expr {abs($share - $utilization) <= 0.01}] \
+        [format "%.2f%% at the floorplan, target %.0f%% +- 1" [expr {100 * $share}] [expr {100 * $utilization}]]
+}
+odb::dbDatabase_destroy $floorplan
+
+# the rest on the placed database
+read_db $place_db
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# keep-outs: a halo round every macro, and no row inside it
+foreach inst [macros $block] {
+    set halo [$inst getHalo]
+    set name [$inst getName]
+    if {$halo eq "NULL"} {
+        verdict keep-out 0 "$name has no halo"
+        continue
+    }
+    set widths [lmap value [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] { um $value }]
+    set ok [expr {[tcl::mathfunc::min {*}$widths] >= $macro_halo - 1e-6}]
+    set box [$inst getBBox]
+    set margin [dbu $macro_halo]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMin] < [$box xMax] + $margin && [$rbox xMax] > [$box xMin] - $margin &&
+            [$rbox yMin] < [$box yMax] + $margin && [$rbox yMax] > [$box yMin] - $margin} {
+            set ok 0
+        }
+    }
+    verdict keep-out $ok "$name halo [join [lmap width $widths { format %.2f $width }] /] um, rows cleared"
+}
+
+# pins: all on the south edge, in the order of the pins file from west to east
+set order {}
+set file [open $pins]
+foreach line [split [read $file] "\n"] {
+    if {[string trim $line] ne ""} {
+        lappend order [string trim $line]
+    }
+}
+close $file
+set placed {}
+set off_edge {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMin] != [$die yMin]} {
+                lappend off_edge [$bterm getName]
+            }
+            lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
+        }
+    }
+}
+verdict pin-side [expr {[llength $off_edge] == 0}] \
+    [expr {[llength $off_edge] ? "off the south edge: [lrange $off_edge 0 5]" : "[llength $placed] pins on the south edge"}]
+set actual [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
+set first_difference -1
+for {set i 0} {$i < max([llength $actual], [llength $order])} {incr i} {
+    if {[lindex $actual $i] ne [lindex $order $i]} {
+        set first_difference $i
+        break
+    }
+}
+verdict pin-order [expr {$first_difference < 0}] [expr {$first_difference < 0 ? "as in $pins" :
+    "position $first_difference holds [lindex $actual $first_difference], $pins names [lindex $order $first_difference]"}]
+
+# macro orientation
+proc orientations {master_name} {
+    lmap inst [instances_of $master_name] { list [$inst getName] [$inst getOrient] [[$inst getBBox] xMin] [[$inst getBBox] yMin] }
+}
+if {$level eq "mlse_slice"} {
+    set memories [lsort -integer -index 2 [orientations fakeram7_256x32]]
+    set west [lindex $memories 0 1]
+    set east [lindex $memories 1 1]
+    verdict orientation [expr {[llength $memories] == 2 && $west eq "MY" && $east eq "R0"}] \
+        "survivor memories $west (west) and $east (east), pins facing each other"
+    set north 1
+    foreach memory $memories {
+        if {[lindex $memory 3] < 0.6 * [$die yMax]} {
+            set north 0
+        }
+    }
+    verdict memory-rows $north "survivor memories in the northern part of the slice"
+} else {
+    set samples [orientations fakeram_256x64]
+    set ok [expr {[llength $samples] == 2}]
+    foreach sample $samples {
+        if {[lindex $sample 1] ne "MY"} {
+            set ok 0
+        }
+    }
+    verdict orientation $ok "sample memories [lmap sample $samples { lindex $sample 1 }], unrotated with pins facing east"
+    set decision [orientations fakeram7_128x64]
+    verdict orientation [expr {[llength $decision] == 1 && [lindex $decision 0 1] in {R0 MX MY R180}}] \
+        "decision memory [lindex $decision 0 1], unrotated"
+    set slices [orientations mlse_slice]
+    set by_name [lmap slice $slices { lindex $slice 0 }]
+    set by_x [lmap slice [lsort -integer -index 2 $slices] { lindex $slice 0 }]
+    verdict slice-order [expr {[llength $slices] == 4 && $by_name eq $by_x}] "slices west to east: $by_x"
+}
+
+# routing layers against the locked limits and the power grid as built
+set limits [open signoff/$level.limits.toml]
+set text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"(M\d)"} $text -> locked_signal
+regexp {top_supply_layer\s*=\s*"(M\d)"} $text -> locked_supply
+set signal_top [lindex $signal_layers end]
+verdict routing-layers [expr {$signal_top eq $locked_signal && $supply_layer eq $locked_supply}] \
+    "signals [join $signal_layers ..], supply up to $supply_layer; locked $locked_signal and $locked_supply"
+set tech [[ord::get_db] getTech]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+set highest 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
+            }
+        }
+    }
+}
+verdict supply-layers [expr {$highest == $supply_level}] "power grid up to M$highest"
+set pin_level 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set pin_level [expr {max($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+        }
+    }
+}
+verdict pin-layers [expr {$pin_level <= [[$tech findLayer $signal_top] getRoutingLevel]}] "signal pins up to M$pin_level"
+
+# scan flops
+set scan 0
+set plain {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+        incr scan
+    } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master_name]} {
+        lappend plain [$inst getName]
+    }
+}
+verdict scan-flops [expr {$scan > 0 && [llength $plain] == 0}] \
+    "$scan SDFH, [llength $plain] other flops[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
+puts "note scan chains are not stitched yet, so chain lengths and domains are not checked"
+
+if {$failures} {
+    error "$failures floorplan checks failed for $level"
+}

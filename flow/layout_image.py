@@ -1,0 +1,47 @@
+import glob
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_path, png_path = sys.argv[1:3]
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
+    glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    + glob.glob(os.path.join(platform, "lef", "fakeram*.lef"))
+)
+config.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
+config.read_lef_with_def = False
+config.layer_map = db.LayerMap.from_string(
+    "M1 : 19/0\nM2 : 20/0\nM3 : 30/0\nM4 : 40/0\nM5 : 50/0\nM6 : 60/0\nGATE : 7/0")
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE (235/0)"
+
+view = lay.LayoutView()
+view.load_layout(def_path, options, True)
+view.max_hier()
+
+# cells by their gates, the SRAMs by their M4, and the M5 and M6 straps
+colours = {7: 0xa0a0a0, 40: 0x30a030, 50: 0x3060d0, 60: 0xd04040}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source_layer
+    properties.visible = name in colours
+    if name in colours:
+        properties.fill_color = colours[name]
+        properties.frame_color = colours[name]
+        properties.dither_pattern = 0
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+view.set_config("background-color", "#ffffff")
+view.set_config("cell-box-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("grid-visible", "false")
+view.zoom_fit()
+view.save_image(png_path, 1000, 1580)

@@ -1,0 +1,187 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+set level $::env(LEVEL)
+set build build/$level
+
+# libraries
+# LVT comes first, so flops, ties and clock buffers are LVT
+set vts {LVT RVT SLVT}
+set vt_suffix {LVT L RVT R SLVT SL}
+
+proc liberty_files {corner {vt_list ""}} {
+    global platform vts
+    if {$vt_list eq ""} {
+        set vt_list $vts
+    }
+    set files {}
+    foreach vt $vt_list {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+        }
+    }
+    return [lsort [lsearch -all -inline -not $files *250407*]]
+}
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vts {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICGx*DC*}
+set synth_dont_use [concat $dont_use {SDF* ICG*}]
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# levels
+set slice_macros {fakeram7_256x32}
+set top_macros {fakeram_256x64 fakeram7_128x64}
+switch $level {
+    mlse_slice {
+        set macros $slice_macros
+        set rtl_files [concat [glob rtl/common/*.v] [glob rtl/slice/*.v]]
+        set blackboxes {}
+        set signal_layers {M2 M5}
+        set clock_layers {M4 M5}
+        set supply_layer M6
+    }
+    parakeet_mlse {
+        set macros $top_macros
+        set rtl_files [concat [glob rtl/common/*.v] [glob rtl/slice/*.v] [glob rtl/top/*.v]]
+        set blackboxes {mlse_slice}
+        set signal_layers {M2 M7}
+        set clock_layers {M4 M7}
+        set supply_layer M9
+    }
+    default {
+        error "unknown level $level"
+    }
+}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macros {
+    lappend macro_lefs $platform/lef/$macro.lef
+    lappend macro_libs $platform/lib/NLDM/$macro.lib
+}
+set sdc constraints/$level.func.sdc
+set pins flow/$level.pins
+
+# synthesis
+set clock_period 1250
+set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# floorplan
+set utilization 0.52
+set row_height 0.270
+set site_width 0.054
+set slice_core_margin 1.08
+set top_core_margin 1.08
+set macro_halo 2.0
+set tap_distance 25
+set outline_margin 4.032
+set channel_target 10.0
+set channel_max 12.0
+set strip_target 50.0
+set pin_layer M5
+set pin_width 0.024
+set pin_depth 0.24
+
+# the slice pitch holds a whole number of M7 strap pairs on the M5 and M7 tracks, so that the top's M7 straps
+# cross every slice at the same offsets from its origin.
+proc slice_pitch {slice_width} {
+    global channel_target channel_max m7_strap
+    set grid [expr {[dict get $m7_strap per_slice] * 0.192}]
+    set pitch [expr {ceil(($slice_width + $channel_target) / $grid - 1e-9) * $grid}]
+    if {$pitch - $slice_width > $channel_max} {
+        error "channel of [expr {$pitch - $slice_width}] um is above $channel_max um"
+    }
+    return $pitch
+}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
+set m7_strap {width 0.544 spacing 1.0 per_slice 8 offset 2.0}
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.62
+set slvt_share_max 0.25
+
+# checkpoints
+set netlist $build/synth.v
+set floorplan_db $build/2_1_floorplan.odb
+set pdn_db $build/2_2_pdn.odb
+set scan_db $build/2_3_scan.odb
+set global_place_db $build/3_1_global_place.odb
+set place_db $build/3_place.odb
+set slice_lef build/mlse_slice/mlse_slice.lef
+set slice_lib_prefix build/mlse_slice/mlse_slice
+
+proc um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc read_lefs {} {
+    global tech_lef cell_lefs macro_lefs level slice_lef
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    if {$level eq "parakeet_mlse"} {
+        read_lef $slice_lef
+    }
+}
+
+proc read_libraries {corner} {
+    global macro_libs level slice_lib_prefix platform
+    source $platform/liberty_suppressions.tcl
+    # standard cells first, so that the SDC units are theirs (ps, fF) and not the SRAM views' (ns, pF)
+    foreach lib [concat [liberty_files $corner] $macro_libs] {
+        read_liberty $lib
+    }
+    if {$level eq "parakeet_mlse"} {
+        read_liberty ${slice_lib_prefix}_$corner.lib
+    }
+}
+
+# reads the SDC and returns the warnings that it gave, such as a name that matches nothing
+proc read_constraints {path} {
+    utl::teeStringBegin
+    read_sdc $path
+    set text [utl::teeStringEnd]
+    return [lsearch -all -inline -regexp [split $text "\n"] {WARNING|ERROR}]
+}
+
+proc load_checkpoint {db {corner SS}} {
+    global threads dont_use platform
+    set_thread_count $threads
+    read_libraries $corner
+    read_db $db
+    set_dont_use $dont_use
+    source $platform/setRC.tcl
+}
