@@ -41,7 +41,7 @@ endef
 
 .PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
 	top-synth top-floorplan top-pdn top-scan top-place ci-flow check-floorplan check-floorplan-bad \
-	cell-counts clean
+	cell-counts test clean
 
 all: top-place check-floorplan
 
@@ -118,6 +118,10 @@ check-floorplan-bad: slice-place
 	fi
 	@grep -F -f tests/floorplan/swapped.expected build/$(SLICE)/logs/check_floorplan_bad.log \
 		|| { echo "check_floorplan failed, but not with the expected message"; exit 1; }
+
+# every CI check: model, unit tests, the sign-off tool's bench and mutants, the flow and the floorplan check
+test:
+	bash tests/ci.sh
 
 # cell counts at both trellis sizes, each in a folder of its own
 cell-counts:

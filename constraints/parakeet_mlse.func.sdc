@@ -5,12 +5,18 @@ create_clock -name clk -period 1250 [get_ports clk]
 
 # ctrl_clk is divided from clk in the chip's clock generator, which places each edge up to 30 ps either side of the clk edge it comes from
 create_generated_clock -name ctrl_clk -divide_by 2 -source [get_ports clk] [get_ports ctrl_clk]
-set_clock_latency -source -early -30 [get_clocks ctrl_clk]
-set_clock_latency -source -late 30 [get_clocks ctrl_clk]
 
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk ctrl_clk}]
+
+# The chip puts each ctrl_clk edge up to 30 ps either side of its clk edge. A source latency on the
+# generated clock would replace its measured latency and also widen every ctrl_clk-to-ctrl_clk path by
+# 60 ps, so the offset is added to the uncertainty of the paths between the two clocks instead, both ways.
+set_clock_uncertainty -setup 105 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 65 -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 38 -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks ctrl_clk] -to [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

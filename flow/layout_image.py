@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path = sys.argv[1:3]
+extra_lefs = [os.path.abspath(path) for path in sys.argv[3:]]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -13,7 +14,7 @@ config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     + glob.glob(os.path.join(platform, "lef", "fakeram*.lef"))
-)
+) + extra_lefs
 config.macro_layout_files = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds")))
 config.read_lef_with_def = False
 config.layer_map = db.LayerMap.from_string(
@@ -25,14 +26,22 @@ view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
 
-# cells by their gates, the SRAMs by their M4, and the M5 and M6 straps
+# cells by their gates, the SRAMs by their M4, the M5 and M6 straps, and
+# the outlines of hardened slices
 colours = {7: 0xa0a0a0, 40: 0x30a030, 50: 0x3060d0, 60: 0xd04040}
+if extra_lefs:
+    colours = {7: 0xa0a0a0, 40: 0x30a030, 235: 0x202020}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_layer
     properties.visible = name in colours
-    if name in colours:
+    if name == 235:
+        properties.fill_color = colours[name]
+        properties.frame_color = colours[name]
+        properties.transparent = True
+        properties.dither_pattern = 1
+    elif name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
         properties.dither_pattern = 0
@@ -44,4 +53,5 @@ view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
-view.save_image(png_path, 1000, 1580)
+width, height = (1200, 620) if extra_lefs else (1000, 1580)
+view.save_image(png_path, width, height)

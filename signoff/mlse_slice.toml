@@ -14,6 +14,25 @@ sdc = ["constraints/mlse_slice.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/mlse_slice.scan_shift.sdc"]
 
+# Slice port budgets: every slice port is registered next to its pin and faces a
+# register of the top's strip just south of the slice, so 40% of the period is
+# left outside; the top's drivers and loads are its own strip cells.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x32"
 model = "tb/models/fakeram7_256x32.v"

@@ -1,13 +1,12 @@
 #!/usr/bin/env bash
-# Runs every CI check in turn, keeps going after a failure, and exits
+# Runs every CI check, the functional ones beside the flow ones, and exits
 # non-zero if any failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results.txt
+: > "$results"
 
 step() {
     local name=$1
@@ -15,29 +14,47 @@ step() {
     local log=build/ci/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name $((SECONDS - start))" >> "$results"
         echo "ci: PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL $name $((SECONDS - start))" >> "$results"
         echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
 }
 
+# model, unit tests and the sign-off tool's bench and mutants
+functional() {
+    step model_tests python3 -m pytest -q model
+    step cases_current python3 model/make_cases.py --check
+    step control_unit make -C tests/control
+    step slice_unit make -C tests/slice
+    step signoff_slice_function signoff run signoff/mlse_slice.toml --only lock,design,bench,mutants -j 4 \
+        --out build/ci/signoff_slice_function
+    step signoff_top_function signoff run signoff/parakeet_mlse.toml --only lock,design,bench,mutants -j 4 \
+        --out build/ci/signoff_top_function
+}
 
-step model_tests python3 -m pytest -q model
-step cases_current python3 model/make_cases.py --check
-step slice_unit make -C tests/slice
-step control_unit make -C tests/control
-step signoff_slice_bench signoff run signoff/mlse_slice.toml --only lock,design,bench --out build/ci/signoff_slice_bench
-step signoff_top_bench signoff run signoff/parakeet_mlse.toml --only lock,design,bench --out build/ci/signoff_top_bench
-step slice_flow make ci-flow
-step slice_early signoff run signoff/mlse_slice.toml --early build/mlse_slice/3_place.odb --out build/ci/signoff_slice_early
-step top_early signoff run signoff/parakeet_mlse.toml --early build/parakeet_mlse/synth.v --out build/ci/signoff_top_early
-step floorplan_check make check-floorplan
-step floorplan_check_fails_on_bad_input make check-floorplan-bad
+# the slice through global placement, both levels placed, early sign-off and the floorplan check
+physical() {
+    step slice_flow make ci-flow
+    step slice_early signoff run signoff/mlse_slice.toml --early build/mlse_slice/ci_global_place.odb \
+        --out build/ci/signoff_slice_early
+    step floorplan_check make check-floorplan
+    step top_early signoff run signoff/parakeet_mlse.toml --early build/parakeet_mlse/3_place.odb \
+        --out build/ci/signoff_top_early
+    step floorplan_check_fails_on_bad_input make check-floorplan-bad
+}
 
-echo "ci: failed steps: ${failures[*]:-none}"
+functional > build/ci/functional.out 2>&1 &
+functional_pid=$!
+physical > build/ci/physical.out 2>&1 &
+physical_pid=$!
+wait $functional_pid $physical_pid
+cat build/ci/functional.out build/ci/physical.out
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "ci: failed steps: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
