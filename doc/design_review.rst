@@ -114,9 +114,12 @@ row is marked planned. Results are recorded in runs/.
        edges at the ports. The chip's divider and separate clock trees
        place them tens of ps apart, so a short path between the domains can
        pass hold at the fast corner in sign-off and fail in silicon.
-     - ``ctrl_clk`` carries an early and a late source latency of -30 ps
-       and +30 ps. The integration notes require the chip to keep the edges
-       within that window.
+     - The 30 ps offset either way widens the setup and hold uncertainty of
+       every path between ``clk`` and ``ctrl_clk`` by 30 ps. A source
+       latency on the generated clock, as first planned, would have replaced
+       its measured latency and added 60 ps to every ``ctrl_clk`` path. The
+       integration notes require the chip to keep the edges within the
+       window.
      - Sign-off ``slack`` in both modes at the slow and fast corners, and
        the ``sdc`` check. The clock requirement in :doc:`integration`.
      - planned

@@ -40,9 +40,9 @@ The block does not divide ``clk`` itself, because the sixteen blocks share
 one control interconnect, which cannot take its clock from any one block.
 Both clocks must therefore be delivered to every block. Every path between
 the two domains is timed as synchronous and no synchronizer sits between
-them, so the 30 ps window is a hard requirement. The constraints model it
-as a source latency of -30 ps and +30 ps on ``ctrl_clk``, and a larger
-offset can break hold on those paths in silicon.
+them, so the 30 ps window is a hard requirement. The constraints add it to
+the setup and hold uncertainty of every path between the two clocks, and a
+larger offset can break hold on those paths in silicon.
 
 The clock pins lie under slice 2, near the middle of the south edge, and
 each clock has its own tree inside the block. The insertion delay that the

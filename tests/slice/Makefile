@@ -24,6 +24,7 @@ lint:
 	verilator --lint-only -Wall -I$(ROOT)/rtl -GSTATES=8 --top-module mlse_slice $(DESIGN)
 
 $(BUILD)/states%/Vmlse_slice_tb: $(DESIGN) mlse_slice_tb.sv
+	mkdir -p $(BUILD)/states$*
 	verilator $(VERILATOR_FLAGS) -GSTATES=$* --Mdir $(BUILD)/states$* mlse_slice_tb.sv $(DESIGN)
 
 run16: $(BUILD)/states16/Vmlse_slice_tb
