@@ -2,6 +2,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -threads 8 -exit
+OPENROAD_LATE := openroad -no_init -threads 6 -exit
+KLAYOUT := klayout -zz
 YOSYS := yosys -q -c
 PYTHON := $(or $(PYTHON_EXE),python3)
 
@@ -40,6 +42,7 @@ define run_stage
 endef
 
 .PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
+	slice-stitch slice-cts slice-grt slice-route slice-final slice-final-views \
 	top-synth top-floorplan top-pdn top-scan top-place ci-flow check-floorplan check-floorplan-bad \
 	cell-counts test clean
 
@@ -78,6 +81,44 @@ slice-views: slice-place
 slice-image: slice-place
 	$(call run_stage,$(SLICE),image,build/$(SLICE)/place.stamp flow/layout_image.py $(SETTINGS), \
 		LEVEL=$(SLICE) $(PYTHON) flow/layout_image.py build/$(SLICE)/3_place.def build/$(SLICE)/3_place.png)
+
+# slice, from placement to GDS
+slice-stitch: slice-place
+	$(call run_stage,$(SLICE),stitch,build/$(SLICE)/place.stamp flow/scan_stitch.tcl constraints/$(SLICE).func.sdc \
+		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD_LATE) flow/scan_stitch.tcl)
+
+slice-cts: slice-stitch
+	$(call run_stage,$(SLICE),cts,build/$(SLICE)/stitch.stamp flow/cts.tcl constraints/$(SLICE).func.sdc \
+		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD_LATE) flow/cts.tcl)
+
+slice-grt: slice-cts
+	$(call run_stage,$(SLICE),grt,build/$(SLICE)/cts.stamp flow/global_route.tcl constraints/$(SLICE).func.sdc \
+		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD_LATE) flow/global_route.tcl)
+
+slice-route: slice-grt
+	$(call run_stage,$(SLICE),route,build/$(SLICE)/grt.stamp flow/detail_route.tcl $(SETTINGS), \
+		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/detail_route.tcl)
+
+# the GDS takes the kit's cell layouts as instances. The SRAM abstracts have no layout in the kit.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeram7_256x32.lef
+STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+slice-final: slice-route
+	$(call run_stage,$(SLICE),final,build/$(SLICE)/route.stamp flow/final.tcl $(SETTINGS), \
+		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/final.tcl && \
+		$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+			--output build/$(SLICE)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir build/$(SLICE) && \
+		GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -rd design_name=$(SLICE) -rd in_def=build/$(SLICE)/6_final.def \
+			-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=build/$(SLICE)/6_final.gds \
+			-rd tech_file=build/$(SLICE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# views of the routed slice, in the files that the placed stage wrote, one session a corner
+slice-final-views: slice-final
+	$(call run_stage,$(SLICE),final_views,build/$(SLICE)/final.stamp flow/final_views.tcl \
+		constraints/$(SLICE).func.sdc $(SETTINGS), \
+		for corner in SS TT FF; do LEVEL=$(SLICE) CORNER=$$corner $(OPENROAD_LATE) flow/final_views.tcl || exit 1; done)
 
 # top, with the placed slice's abstract and timing views
 top-synth:

@@ -155,6 +155,150 @@ corner. The slice's timing views at this stage have no clock tree, so their
 clock-tree path is the delay of the unbuffered clock gates and is only a
 placeholder. Views written from the slice's own tree replace them.
 
+Slice clock tree and scan chains
+--------------------------------
+
+Scan chains
+~~~~~~~~~~~
+
+The slice carries chains 0 to 3 of its own on ``scan_in[3:0]`` and
+``scan_out[3:0]``; at the top they become chains 4s to 4s+3 of slice s.
+The chains are stitched by location on the placed slice. The SDFH flops are
+sorted by height and cut into four bands of equal count, chain 0 in the
+south. Each band is walked from west to east in strips 3 um wide, upwards
+and downwards in turn, so a chain starts near the scan inputs at the west
+end of the south edge and ends near the scan outputs at its east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 756
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 756
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 756
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 757
+
+SDFH has only the inverted output, and each SI is taken from the previous
+flop's QN, so every stage inverts. The flop at position p (0 next to the
+input) holds the scan input inverted p times. ``scan_out`` is the last
+flop's QN through the port buffer that the RTL's constant drove before, so a
+chain of N flops returns its input N clocks later, inverted when N is odd.
+The stitch stage writes the order to build/mlse_slice/scan_chains.txt: a
+line per chain with its ports and length, then one line per flop with the
+chain, the position, the flop's name as in the netlist and the parity of
+its inversions. The flush simulation reads that file.
+
+Every flop is clocked by the rising edge of ``clk``, directly or through
+one of the eight clock gates, whose test enable is ``scan_en``. The chains
+therefore need no lockup latches, and the slice has no synchronizer that a
+chain could end on. ``scan_en`` reaches all 3,025 flops and the clock gates
+through a buffer tree built by the stitch stage.
+
+Clock tree
+~~~~~~~~~~
+
+The slice's tree is built on the stitched placement. Clock wires are
+estimated with the resistance of M5 (19 ohm/um, against the platform's
+default of 51 ohm/um for clock nets) and routed on M4 and M5. The root buffer is BUFx12f, and the
+tree uses LVT BUFx4, BUFx8 and BUFx12f with sink clustering. Each clock
+gate gets a subtree of its own, balanced against the ungated registers.
+
+The tree builder puts macros on a tree of their own and clocks them early,
+so the clock pins of the two survivor SRAMs are disconnected before the
+tree is built. Afterwards each SRAM gets a buffer of its own, a copy of the
+driver of the ungated leaf net that has a register nearest to the SRAM's
+pin, placed beside that driver and fed from the same net. The long wire to
+the SRAM then does not slow the clock at that leaf's registers. The east
+SRAM has such a register 16 um away. The registers next to the west SRAM
+are all behind clock gates, so its leaf is 58 um away and its clock
+arrives about 80 ps after the register mean at the slow corner.
+
+After the tree the functional SDC is read again with ``clock_tree_built``
+set, so that the port delays count from the registers' mean clock arrival.
+The flow leaves ``scan_en`` and ``test_mode`` free, so that the shift paths
+are repaired for hold as well. Sign-off holds them in each mode. Setup and
+hold are repaired with the slow and the fast corner loaded together, with a
+hold margin of 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock arrival at the registers, routed and extracted
+     - SS
+     - TT
+     - FF
+   * - mean latency
+     - 190 ps
+     - 142 ps
+     - 116 ps
+   * - spread
+     - 28 ps
+     - 26 ps
+     - 27 ps
+
+Routing and final views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M5, below the M6 supply straps, with a
+resource reduction of 25% on each layer in global routing. When hold at
+the fast corner or setup at the slow corner misses after global routing,
+the stage repairs it incrementally with the same margin. Fill cells
+(FILLERxp5 and FILLER, without decap) go in after detailed routing. The
+GDS is streamed by KLayout from the final DEF with the kit's layer map,
+and the standard cells stay instances of the kit's cell layouts. The SRAM
+abstracts have no layout in the kit, so their cells are empty in the GDS.
+
+The abstract and the three timing views of the routed slice are written to
+the same files as the placed stage's, one session a corner, from the SDC
+without its driving cell and with parasitics extracted from the routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - checkpoint
+     - make target
+   * - scan chains
+     - scan_stitch.tcl
+     - 3_stitch.odb, scan_chains.txt
+     - slice-stitch
+   * - clock tree
+     - cts.tcl
+     - 4_cts.odb, 4_cts.rpt
+     - slice-cts
+   * - global route
+     - global_route.tcl
+     - 5_1_grt.odb, 5_1_grt.rpt
+     - slice-grt
+   * - detailed route
+     - detail_route.tcl
+     - 5_2_route.odb
+     - slice-route
+   * - fill and GDS
+     - final.tcl
+     - 6_final.odb, 6_final.def, 6_final.gds
+     - slice-final
+   * - routed views
+     - final_views.tcl
+     - mlse_slice.lef, mlse_slice_SS.lib, _TT.lib, _FF.lib
+     - slice-final-views
+
 Power grid
 ----------
 

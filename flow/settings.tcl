@@ -118,6 +118,22 @@ set bump_pad 16.0
 set place_density 0.62
 set slvt_share_max 0.25
 
+# scan chains
+set scan_chain_count 4
+set scan_strip_width 3.0
+
+# clock tree
+set late_threads 6
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set route_iterations 64
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
 # checkpoints
 set netlist $build/synth.v
 set floorplan_db $build/2_1_floorplan.odb
@@ -125,6 +141,13 @@ set pdn_db $build/2_2_pdn.odb
 set scan_db $build/2_3_scan.odb
 set global_place_db $build/3_1_global_place.odb
 set place_db $build/3_place.odb
+set stitch_db $build/3_stitch.odb
+set scan_chain_file $build/scan_chains.txt
+set cts_db $build/4_cts.odb
+set global_route_db $build/5_1_grt.odb
+set route_db $build/5_2_route.odb
+set final_db $build/6_final.odb
+set final_def $build/6_final.def
 set slice_lef build/mlse_slice/mlse_slice.lef
 set slice_lib_prefix build/mlse_slice/mlse_slice
 
@@ -175,6 +198,21 @@ proc read_constraints {path} {
     read_sdc $path
     set text [utl::teeStringEnd]
     return [lsearch -all -inline -regexp [split $text "\n"] {WARNING|ERROR}]
+}
+
+# the slow and the fast corner in one session, for the repairs after the clock tree. Reports name the corner.
+proc load_checkpoint_corners {db} {
+    global dont_use platform macro_libs
+    define_corners SS FF
+    source $platform/liberty_suppressions.tcl
+    foreach corner {SS FF} {
+        foreach lib [concat [liberty_files $corner] $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $db
+    set_dont_use $dont_use
+    source $platform/setRC.tcl
 }
 
 proc load_checkpoint {db {corner SS}} {

@@ -1,0 +1,159 @@
+source flow/settings.tcl
+load_checkpoint_corners $stitch_db
+set_thread_count $late_threads
+set block [ord::get_db_block]
+
+# scan_en and test_mode stay free in the flow, so that shift paths get hold repair. Sign-off holds them per mode.
+proc read_flow_constraints {} {
+    global sdc
+    read_sdc $sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+read_flow_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the tree builder would give the survivor memories a macro tree of their own and clock them early, so their
+# clock pins are taken off before the tree and hung on the register tree after it
+set memory_clocks {}
+foreach memory [instances_of fakeram7_256x32] {
+    set pin [$memory findITerm clk]
+    lappend memory_clocks [list $memory [$pin getNet]]
+    $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -repair_clock_nets
+estimate_parasitics -placement
+
+# leaf nets under a clock net, through the tree's buffers
+proc leaf_nets {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[leaf_nets $output]
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+            incr registers
+        }
+    }
+    if {$registers > 0} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+foreach entry $memory_clocks {
+    lassign $entry memory net
+    set pin [$memory findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_nets $net] {
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set location [[$iterm getInst] getLocation]
+                set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no register leaf under [$net getName] for [$memory getName]"
+    }
+
+    # the memory gets a twin of the leaf's buffer beside it, so that the wire to the memory does not slow
+    # the clock at the leaf's registers
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    set index [lsearch -exact $memory_clocks $entry]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer_$index]
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    set memory_net [odb::dbNet_create $block memory_clock_$index]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $memory_net
+    $pin connect $memory_net
+    puts [format "%s clock beside the driver of %s, nearest register %.1f um away" [$memory getName] \
+        [$best getName] [um $best_distance]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets follow the tree, so the constraints are read again once it is built
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+write_db $cts_db
+
+# reports
+proc corner_slack {corner delay} {
+    set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [$path slack]}]
+    }
+    set worst [[lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]
+    return [format "WNS %8.1f ps   TNS %10.1f ps   failing endpoints %d" [sta::time_sta_ui $worst] \
+        [sta::time_sta_ui $total] [llength $paths]]
+}
+
+set report [open $build/4_cts.rpt w]
+puts $report "$level after the clock tree, propagated clocks, scan_en and test_mode free, 5% derate"
+puts $report ""
+puts $report "setup SS  [corner_slack SS max]"
+puts $report "setup FF  [corner_slack FF max]"
+puts $report "hold  SS  [corner_slack SS min]"
+puts $report "hold  FF  [corner_slack FF min]"
+
+# clock arrival at the registers alone, by the same measure as the port budgets
+puts $report ""
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict for {corner time} $corners {
+        dict lappend arrivals $corner [sta::time_sta_ui $time]
+    }
+}
+dict for {corner times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "registers %s  latency min %.1f mean %.1f max %.1f ps, spread %.1f ps over %d pins" $corner \
+        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+}
+close $report
+
+utl::redirectFileAppendBegin $build/4_cts.rpt
+report_clock_skew -setup -scenes SS -digits 1
+report_clock_skew -hold -scenes FF -digits 1
+report_clock_latency -scenes SS -digits 1
+report_clock_latency -scenes FF -digits 1
+report_design_area
+report_checks -scenes SS -path_delay max -group_path_count 3 -format full -fields {fanout cap slew} -digits 1
+report_checks -scenes FF -path_delay min -group_path_count 3 -format full -fields {fanout cap slew} -digits 1
+utl::redirectFileEnd
+puts [exec head -8 $build/4_cts.rpt]
