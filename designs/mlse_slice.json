@@ -69,7 +69,9 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=bist"
+      "+test=bist",
+      "+test=stress",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -134,8 +134,9 @@ Path metric width
 Slice timing
 ------------
 
-A slice takes at most one sample a cycle and steps its trellis once for
-every sample, so a block of 256 samples without gaps takes 256 cycles and
+A slice takes its first sample in the second cycle after its ``rst_n``
+rises, at most one sample a cycle, and steps its trellis once for every
+sample, so a block of 256 samples without gaps takes 256 cycles and
 the next block's first sample can follow the previous block's last sample
 in the next cycle. A gap in the samples stalls the trellis. The slice has no
 ready signal, because nothing inside it ever has to stop the input.

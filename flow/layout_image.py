@@ -36,7 +36,7 @@ while not layer.at_end():
     properties = layer.current()
     name = properties.source_layer
     properties.visible = name in colours
-    if name == 235:
+    if name == 235 and name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
         properties.transparent = True

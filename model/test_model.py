@@ -362,3 +362,36 @@ def test_committed_slice_vectors_match_model(states):
         samples = [model.to_signed(y, 8) for y in lines[257 * b + 1:257 * b + 257]]
         result = model.detect_block(samples, taps, states)
         assert result.decisions == expected[240 * b:240 * b + 240]
+
+
+@pytest.mark.parametrize("states", [16, 8])
+def test_committed_stress_case_matches_model(states):
+    beats = read_hex(CASES / f"stress_s{states}.in.hex")
+    expected = read_hex(CASES / f"stress_s{states}.out.hex")
+    meta = read_hex(CASES / f"stress_s{states}.meta.hex")
+    taps = tuple(model.to_signed(x, 32) for x in meta[3:6])
+    mu = (meta[6] >> 8) & 0xF
+    result = model.run_stream(beats, taps, mu, bool(meta[6] & 1), states)
+    assert taps == tuple(16 * h for h in make_cases.STRESS_CHANNEL)
+    assert meta[6] == 0xC00
+    assert result.beats == expected
+    assert meta[7] == result.overlap_errors > 0
+    assert meta[8] == result.blocks == meta[12] == 48
+    assert tuple(model.to_signed(x, 32) for x in meta[9:12]) == result.final_taps != taps
+
+    samples = model.beats_to_samples(beats)
+    for b, used in enumerate(result.block_taps):
+        spread = make_cases.metric_spread(model.block_samples(samples, b), used)
+        assert spread["far"] == 0
+        assert min(spread["below"], spread["above"]) >= 32
+        assert spread["beyond"] > 0
+        assert spread["large"] >= 8
+
+
+def test_metric_spread_counts_levels():
+    spread = make_cases.metric_spread([127, -128] + [0] * 254, (16, 0, 0))
+    assert spread == dict(far=0, below=64, above=64, beyond=0, large=0)
+    spread = make_cases.metric_spread([127] * 256, (704, -128, -256))
+    assert spread["beyond"] == sum(127 - e >= 256 for e in model.expected_levels((704, -128, -256)))
+    assert spread["beyond"] > 0
+    assert make_cases.metric_spread([0] * 256, (2047, 2047, 2047))["far"] > 0

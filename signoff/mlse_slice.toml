@@ -1,4 +1,6 @@
-include = "signoff/mlse_slice.limits.toml"
+# the feed points: the slice's IR run is fed only where the top's M7 straps
+# cross its M6 straps, so the drop along M6 between them counts here
+include = ["signoff/mlse_slice.limits.toml", "signoff/mlse_slice.sources.toml"]
 design = "designs/mlse_slice.json"
 
 [files]
@@ -51,3 +53,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# the slice's own testbench, from the slice vectors
+[[extra_bench]]
+top = "mlse_slice_tb"
+files = ["tb/mlse_slice_tb.sv"]
+plusargs = ["+test=blocks", "+test=gaps", "+test=bist", "+test=reset"]
+
+# the clock gates take scan_en as their test enable, and the slice's reset
+# arrives already synchronized from the top, so no logic of the slice needs
+# test_mode; the port stays so that every slice keeps the block's test pins
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode has no use inside the slice; its reset synchronizers sit at the top"

@@ -1449,6 +1449,126 @@ module parakeet_mlse_tb;
     check_case_end(blocks);
   endtask
 
+  // large taps, clipped samples and low SNR, at full rate and then with random pacing
+  task automatic test_stress();
+    power_up();
+    setup_case("stress");
+    run_case(PACE_FULL, PACE_FULL, 40000);
+    core_reset();
+    setup_case("stress");
+    run_case(PACE_RANDOM, PACE_RANDOM, 200000);
+  endtask
+
+  // test mode
+  // The pins drive the internal resets directly, so the pulses here are shorter than the
+  // functional minimum and the bench's own reset bookkeeping never counts them.
+  localparam int TEST_MODE_CORE_PULSE = 4;
+  localparam int TEST_MODE_CONTROL_PULSE = 2;
+
+  task automatic follow_core_pin(output int fall_delay, output int rise_delay);
+    fall_delay = -1;
+    rise_delay = -1;
+
+    // in mid-traffic the sample buffer may be full, so wait for a cycle with s_axis_tready high
+    for (int i = 0; i < 2000; i++) begin
+      @(negedge clk);
+      if (s_axis_tready) break;
+    end
+    if (!s_axis_tready) fail("test mode: s_axis_tready low for 2000 cycles before the core reset");
+    step();
+    rst_n = 1'b0;
+    for (int i = 1; i <= TEST_MODE_CORE_PULSE; i++) begin
+      @(negedge clk);
+      if (!s_axis_tready && fall_delay < 0) fall_delay = i;
+      if (s_axis_tready && fall_delay >= 0) fail("test mode: s_axis_tready rose while rst_n was low");
+      step();
+    end
+    rst_n = 1'b1;
+    for (int i = 1; i <= 20 && rise_delay < 0; i++) begin
+      @(negedge clk);
+      if (s_axis_tready) rise_delay = i;
+      step();
+    end
+  endtask
+
+  task automatic test_testmode();
+    int fall_delay;
+    int rise_delay;
+    longint rise;
+    logic [31:0] data;
+    power_up();
+
+    // both pins are high, so entering test mode moves no internal reset
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    step(20);
+
+    $display("testmode: core reset pin");
+    follow_core_pin(fall_delay, rise_delay);
+    $display("testmode: s_axis_tready fell %0d and rose %0d clk cycles after the rst_n edges", fall_delay, rise_delay);
+    if (fall_delay < 0 || fall_delay > 2)
+      fail($sformatf("test mode: s_axis_tready fell %0d cycles after rst_n, expected 1 or 2", fall_delay));
+    if (rise_delay < 0 || rise_delay > 2)
+      fail($sformatf("test mode: s_axis_tready rose %0d cycles after rst_n, expected 1 or 2", rise_delay));
+    expect_register(ADDR_BLOCKS, 0, "BLOCKS after a test mode core reset");
+
+    $display("testmode: control reset pin");
+    ctrl_step();
+    ctrl_rst_n = 1'b0;
+    post_read(ADDR_ID);
+    ctrl_step(TEST_MODE_CONTROL_PULSE);
+    ctrl_rst_n = 1'b1;
+    rise = cycle;
+    wait_read();
+    $display("testmode: read accepted %0d clk cycles after ctrl_rst_n rose", read_accept_edge - rise);
+    if (read_state != CHANNEL_DONE || read_data != ID_VALUE)
+      fail($sformatf("test mode: ID read across a control reset gave %08h", read_data));
+    if (read_accept_edge <= rise) fail("test mode: read accepted while ctrl_rst_n was low");
+    if (read_accept_edge > rise + 4)
+      fail($sformatf("test mode: read accepted %0d clk cycles after ctrl_rst_n rose, expected at most 4",
+                     read_accept_edge - rise));
+
+    $display("testmode: register access across a core reset pin");
+    write_register(ADDR_TAP1, 32'h0000_0155);
+    step();
+    rst_n = 1'b0;
+    post_read(ADDR_TAP1);
+    step(TEST_MODE_CORE_PULSE);
+    rst_n = 1'b1;
+    rise = cycle;
+    wait_read();
+    $display("testmode: read accepted %0d clk cycles after rst_n rose", read_accept_edge - rise);
+    if (read_accept_edge <= rise) fail("test mode: read accepted while rst_n was low");
+    if (read_accept_edge > rise + 6)
+      fail($sformatf("test mode: read accepted %0d clk cycles after rst_n rose, expected at most 6",
+                     read_accept_edge - rise));
+    if (read_data != 0) fail($sformatf("test mode: TAP1 reads %08h after a core reset, expected 0", read_data));
+
+    $display("testmode: traffic");
+    sink_beats = 0;
+    setup_case("short");
+    run_case(PACE_RANDOM, PACE_RANDOM, 20000);
+
+    $display("testmode: core reset in mid-traffic");
+    follow_core_pin(fall_delay, rise_delay);
+    setup_case("short");
+    source_pace = PACE_FULL;
+    sink_pace = PACE_FULL;
+    start_stream(0, case_rows);
+    wait_beats(30 + $urandom % 40, 5000, "before the test mode core reset");
+    source_mode = SOURCE_OFF;
+    follow_core_pin(fall_delay, rise_delay);
+    if (fall_delay < 0 || fall_delay > 2 || rise_delay < 0 || rise_delay > 2)
+      fail($sformatf("test mode: s_axis_tready followed rst_n after %0d and %0d cycles in mid-traffic", fall_delay,
+                     rise_delay));
+    step(2);
+    expect_no_more_beats(500);
+    read_register(ADDR_BLOCKS, data);
+    if (data != 0) fail($sformatf("test mode: BLOCKS %0d after a core reset in mid-traffic", data));
+    setup_case("short");
+    run_case(PACE_FULL, PACE_RANDOM, 20000);
+  endtask
+
   // main
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1473,6 +1593,8 @@ module parakeet_mlse_tb;
       "registers": test_registers();
       "resets": test_resets();
       "bist": test_bist();
+      "stress": test_stress();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (error_count == 0) $display("BENCH PASS");
