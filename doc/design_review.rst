@@ -10,8 +10,8 @@ were found in a second reading of the plan. Each fix belongs to the
 specification, the constraints or the flow.
 
 The column "covered by" names the testbench run, assertion, sign-off check or
-script that covers each finding. None of them has been run yet, so every
-row is marked planned. Results are recorded in runs/.
+script that covers each finding, and the status gives the commit of the run
+that showed it. Results are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +38,7 @@ row is marked planned. Results are recorded in runs/.
      - Testbench run ``drain``, which stops the input after a block and
        expects every decision up to that block and nothing more. The slice
        unit test with random gaps in the samples.
-     - planned
+     - passes: bench ``drain`` (9936aca)
    * - R2
      - high
      - At full rate the first payload decisions of block b+1 reach the
@@ -51,7 +51,7 @@ row is marked planned. Results are recorded in runs/.
      - Testbench run ``overlap`` (noiseless case at full and at low rate,
        count zero) and run ``workload`` (count equal to the model's at
        16 dB).
-     - planned
+     - passes: bench ``overlap``, ``workload`` and ``stress`` (9936aca)
    * - R3
      - high
      - BIST started with traffic in flight lets March reads meet
@@ -67,7 +67,7 @@ row is marked planned. Results are recorded in runs/.
        ``m_axis_tready`` low. No further decision may leave during BIST,
        ``BIST_STATUS`` must end with ``DONE`` and no fail bit, and the
        stream must restart at stream symbol 0.
-     - planned
+     - passes: bench ``bist`` (9936aca)
    * - R4
      - high
      - Bumps repeat every 50 um and slices about every 80 um, so each slice
@@ -82,7 +82,7 @@ row is marked planned. Results are recorded in runs/.
        reported per rail and per instance.
      - Sign-off ``ir`` at both levels (limits 0.5% and 1.9%) and the
        per-instance IR report.
-     - planned
+     - slice part passes (0.41%, 3dbea6b); top not run
    * - R5
      - medium
      - The slices start 64 cycles apart and each completes a decision row
@@ -95,7 +95,7 @@ row is marked planned. Results are recorded in runs/.
      - The packer overflow assertion in the splicer, exercised by the
        ``workload`` run and by the ``backpressure`` run with
        ``m_axis_tready`` toggling.
-     - planned
+     - passes: assertion held in every bench run (9936aca)
    * - R6
      - medium
      - During a core reset alone the AXI4-Lite slave still accepted
@@ -107,7 +107,7 @@ row is marked planned. Results are recorded in runs/.
      - Testbench run ``resets`` (core reset alone in mid-traffic, accesses
        requested during it and in the first cycle after it). The csr unit
        test in tests/control/.
-     - planned
+     - passes: bench ``resets`` (9936aca)
    * - R7
      - medium
      - The constraints put the ``ctrl_clk`` edges exactly on the ``clk``
@@ -122,7 +122,7 @@ row is marked planned. Results are recorded in runs/.
        window.
      - Sign-off ``slack`` in both modes at the slow and fast corners, and
        the ``sdc`` check. The clock requirement in :doc:`integration`.
-     - planned
+     - constraints pass early sign-off; slack of the top not run
    * - R8
      - medium
      - The plan counted each SRAM at the larger of its Liberty power and
@@ -136,7 +136,7 @@ row is marked planned. Results are recorded in runs/.
        therefore above the required figures, and the IR report gives both
        parts.
      - Sign-off ``power`` and ``ir`` at both levels.
-     - planned
+     - not run at the top; the slice's power check passes
    * - R9
      - medium
      - The plan put the clocks, the resets and the 40 scan pins on the
@@ -149,7 +149,7 @@ row is marked planned. Results are recorded in runs/.
        control port. Every slice pin is on the slice's south edge.
      - The CI floorplan check of pin sides and order against
        flow/parakeet_mlse.pins.
-     - planned
+     - passes: floorplan check (9936aca)
    * - R10
      - low
      - The LMS update was an arithmetic right shift without rounding,
@@ -160,7 +160,7 @@ row is marked planned. Results are recorded in runs/.
      - The model's own test of convergence with and without the rounding
        term. Testbench run ``lms`` (final taps equal to the model's and
        within 16 tap LSB of the channel).
-     - planned
+     - passes: model tests and bench ``lms`` (9936aca)
    * - R11
      - high
      - Starting memory BIST lowered ``m_axis_tvalid`` under a beat that
@@ -171,7 +171,7 @@ row is marked planned. Results are recorded in runs/.
        the data behind it is discarded.
      - Testbench run ``bist``, which starts BIST with ``m_axis_tready`` low
        and a beat presented.
-     - planned
+     - passes: bench ``bist`` (9936aca)
    * - R12
      - high
      - The taps that a block used depended on handshake timing, because a
@@ -184,7 +184,7 @@ row is marked planned. Results are recorded in runs/.
        same slice lie between the two blocks.
      - Testbench run ``backpressure`` (output stream exactly equal to the
        model's under random stalls on both streams) and run ``lms``.
-     - planned
+     - passes: bench ``backpressure``, ``stress`` and ``lms`` (9936aca)
    * - R13
      - high
      - The IR drop along the slice's M6 straps between the top's sparse M7
@@ -195,4 +195,4 @@ row is marked planned. Results are recorded in runs/.
        instance.
      - Sign-off ``ir`` of the slice and of the top, and the per-instance IR
        report.
-     - planned, not yet run
+     - slice part passes (0.41%, 3dbea6b); top not run

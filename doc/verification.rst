@@ -210,17 +210,17 @@ which it trips, on the RTL and on the netlists alike.
      - No sample arrives while the slice runs BIST.
      - R3
 
-These assertions are planned with the RTL of the slice and of the top,
-which is not complete yet. The AXI4-Stream rule on ``m_axis`` is asserted
-in the testbench, not in the design.
+These assertions are immediate assertions in the RTL, active in every
+bench run. They are gated by the internal reset, so a run from a random
+start must mask them until the reset has acted. The AXI4-Stream rule on
+``m_axis`` is asserted in the testbench, not in the design.
 
 Sign-off
 --------
 
 The ``signoff`` command judges each level with its own configuration,
 signoff/mlse_slice.toml and signoff/parakeet_mlse.toml, which include the
-locked limits files. The configurations and the design descriptions under
-designs/ are planned. The slice is signed off first, and the top then
+locked limits files. The design descriptions are design.json and designs/mlse_slice.json. The slice is signed off first, and the top then
 takes the slice's views. The checks that apply are these.
 
 .. list-table::
@@ -278,7 +278,8 @@ Scripts of the project
 ----------------------
 
 The sign-off tool leaves some targets to the project. The scripts below
-cover them, and all of them are planned.
+cover them. Those not written yet stand in signoff/pending under keys
+without a colon.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +306,8 @@ cover them, and all of them are planned.
    * - utilization and SLVT share
      - The slices start at 52% utilization, and SLVT cells are at most 25%
        of all cells.
-     - planned
+     - utilization at the floorplan in flow/check_floorplan.tcl; SLVT share
+       in each level's placement report
    * - per-instance IR report
      - For each rail and each slice instance, the top's drop at the
        instance plus the slice's own drop, scaled to 1.25 times peak power,
@@ -316,18 +318,17 @@ cover them, and all of them are planned.
        keep-outs, the macro orientations, the routing layers and the pin
        sides and order of flow/parakeet_mlse.pins. A bad input is kept to
        show that the check fails.
-     - planned
+     - flow/check_floorplan.tcl, in CI
 
 Continuous integration
 ----------------------
 
 CI runs on every landing. It runs the model's tests, checks that the
 committed cases are current, runs the slice and control unit tests, runs
-``signoff run --only lock,design,bench`` at both levels, takes the slice
+``signoff run --only lock,design,bench,mutants`` at both levels, takes the slice
 through global placement, runs ``signoff run --early`` at both levels and
-runs the floorplan check on the design and on its bad input. Mutants join
-CI from the first landing whose testbench passes, and coverage from RTL
-freeze. ``make signoff`` (planned) rebuilds every level from a clean
+runs the floorplan check on the design and on its bad input. Coverage
+joins CI from RTL freeze. ``make signoff`` (not written yet) rebuilds every level from a clean
 checkout and runs the sign-off tool and the scripts above. It takes hours
 and runs outside CI.
 

@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup at the slow
+corner, hold is the worst hold slack at the fast corner, and area is the
+standard-cell area without SRAMs. A dash is a figure that the stage does
+not give yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - cell_counts.rst
+     - 4d5a21d
+     - both, 16 and 8 states
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - slice 3,782 (8 states), top 3,014
+   * - 2026-12-23-placement.rst
+     - 5985681
+     - ``mlse_slice``
+     - placement
+     - +278.6
+     - 0
+     - --
+     - --
+     - --
+     - 3,741.7
+   * - 2026-12-23-placement.rst
+     - 5985681
+     - ``parakeet_mlse``
+     - placement
+     - +266.1 (``ctrl_clk`` +602.4)
+     - 0
+     - --
+     - --
+     - --
+     - 3,052.8
+   * - 2026-12-23-early-signoff.rst
+     - d60dc48, 5985681
+     - both
+     - early sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 2026-12-23-function.rst
+     - 5985681, 9936aca
+     - both
+     - bench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 2026-12-23-slice-route.rst
+     - 3dbea6b
+     - ``mlse_slice``
+     - GDS and sign-off
+     - +235.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,951.2
