@@ -97,8 +97,13 @@ between the M7 crossings is about 0.18% of the supply. The SRAM timing
 and power views are typical only, so paths through the SRAMs and the IR
 figure are estimates.
 
-The row was removed and runs/signoff.csv committed; a confirming whole run
-follows in the README.
+The row was removed and runs/signoff.csv committed (commit d85e41e). The
+whole run on that commit then gave:
+
+.. code-block:: none
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS mlse_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Not judged here: flat timing with the top, the slice's views against the
 top (the top is placed only), and the scan flush.

@@ -22,8 +22,11 @@ slice is in doc/images/mlse_slice_routed.png.
 
 ## Status
 
-Not signed off. The slice has been routed to GDS and passes every check
-of the sign-off tool but `record`; the top is placed only. Figures below
+Not signed off. The slice `mlse_slice` is routed to GDS and its whole
+sign-off run gives SIGNOFF PASS (28 checks, commit d85e41e); the top is
+placed only, so the block is not signed off and the project's own scripts
+(scan flush, four-state reset simulation, flat timing, per-instance IR)
+are not written yet. Figures below
 name the run that gave them (records in runs/).
 
 | target | required | measured | run, commit |
@@ -44,7 +47,7 @@ name the run that gave them (records in runs/).
 
 ## What is closed and what is open
 
-Closed: the specification, register map and review table (doc/); the
+Closed: the slice's sign-off (SIGNOFF PASS at d85e41e); the specification, register map and review table (doc/); the
 bit-exact reference model and its generated cases; the RTL of every unit at
 full size; the top-level testbench (12 runs) and the slice bench; the
 constraints of both levels in both modes; the flow through placement at
