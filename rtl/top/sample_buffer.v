@@ -30,7 +30,9 @@ module sample_buffer (
     output wire [63:0] odd_bist_rdata
 );
 
-    integer i;
+    integer reader;
+    integer requester;
+    integer granted;
 
     // overwrite guard
     // Every reader row counts, including readers waiting ahead of the writer, whose distance is
@@ -42,9 +44,9 @@ module sample_buffer (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(*) begin
-        for (i = 0; i < 5; i = i + 1) begin
-            distance = accept_row + 11'd1 - read_row[11*i +: 11];
-            row_free[i] = distance[10] || !distance[9];
+        for (reader = 0; reader < 5; reader = reader + 1) begin
+            distance = accept_row + 11'd1 - read_row[11*reader +: 11];
+            row_free[reader] = distance[10] || !distance[9];
         end
     end
 
@@ -55,9 +57,9 @@ module sample_buffer (
     reg [4:0] odd_request;
 
     always @(*) begin
-        for (i = 0; i < 5; i = i + 1) begin
-            even_request[i] = read_request[i] && !read_row[11*i];
-            odd_request[i] = read_request[i] && read_row[11*i];
+        for (requester = 0; requester < 5; requester = requester + 1) begin
+            even_request[requester] = read_request[requester] && !read_row[11*requester];
+            odd_request[requester] = read_request[requester] && read_row[11*requester];
         end
     end
 
@@ -92,9 +94,9 @@ module sample_buffer (
     always @(*) begin
         even_read_address = 8'd0;
         odd_read_address = 8'd0;
-        for (i = 0; i < 5; i = i + 1) begin
-            even_read_address = even_read_address | ({8{even_grant[i]}} & read_row[11*i+1 +: 8]);
-            odd_read_address = odd_read_address | ({8{odd_grant[i]}} & read_row[11*i+1 +: 8]);
+        for (granted = 0; granted < 5; granted = granted + 1) begin
+            even_read_address = even_read_address | ({8{even_grant[granted]}} & read_row[11*granted+1 +: 8]);
+            odd_read_address = odd_read_address | ({8{odd_grant[granted]}} & read_row[11*granted+1 +: 8]);
         end
     end
 

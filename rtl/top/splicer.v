@@ -21,7 +21,10 @@ module splicer (
     output reg  [31:0] overlap_errors
 );
 
-    integer i;
+    integer row;
+    integer store;
+    integer symbol;
+    integer position;
 
     wire [3:0]   row_pending;
     wire [255:0] row_data;
@@ -88,10 +91,10 @@ module splicer (
         selected_data = 64'd0;
         selected_row = 7'd0;
         selected_last = 1'b0;
-        for (i = 0; i < 4; i = i + 1) begin
-            selected_data = selected_data | ({64{row_taken[i]}} & row_data[64*i +: 64]);
-            selected_row = selected_row | ({7{row_taken[i]}} & row_address[7*i +: 7]);
-            selected_last = selected_last | (row_taken[i] && row_last[i]);
+        for (row = 0; row < 4; row = row + 1) begin
+            selected_data = selected_data | ({64{row_taken[row]}} & row_data[64*row +: 64]);
+            selected_row = selected_row | ({7{row_taken[row]}} & row_address[7*row +: 7]);
+            selected_last = selected_last | (row_taken[row] && row_last[row]);
         end
     end
 
@@ -143,11 +146,11 @@ module splicer (
         head_match = 1'b0;
         tail_symbols = 32'd0;
         head_symbols = 32'd0;
-        for (i = 0; i < 4; i = i + 1) begin
-            tail_match = tail_match | (tail_slice[i] && tail_valid[i] && (tail_tag[5*i +: 5] == pair));
-            head_match = head_match | (head_slice[i] && head_valid[i] && (head_tag[5*i +: 5] == next_pair));
-            tail_symbols = tail_symbols | ({32{tail_slice[i]}} & tail_store[32*i +: 32]);
-            head_symbols = head_symbols | ({32{head_slice[i]}} & head_store[32*i +: 32]);
+        for (store = 0; store < 4; store = store + 1) begin
+            tail_match = tail_match | (tail_slice[store] && tail_valid[store] && (tail_tag[5*store +: 5] == pair));
+            head_match = head_match | (head_slice[store] && head_valid[store] && (head_tag[5*store +: 5] == next_pair));
+            tail_symbols = tail_symbols | ({32{tail_slice[store]}} & tail_store[32*store +: 32]);
+            head_symbols = head_symbols | ({32{head_slice[store]}} & head_store[32*store +: 32]);
         end
     end
 
@@ -172,8 +175,8 @@ module splicer (
             if (compare) begin
                 pair <= next_pair;
                 tail_slice <= head_slice;
-                for (i = 0; i < 16; i = i + 1) begin
-                    differ[i] <= tail_symbols[2*i +: 2] != head_symbols[2*i +: 2];
+                for (symbol = 0; symbol < 16; symbol = symbol + 1) begin
+                    differ[symbol] <= tail_symbols[2*symbol +: 2] != head_symbols[2*symbol +: 2];
                 end
             end
         end
@@ -183,8 +186,8 @@ module splicer (
 
     always @(*) begin
         differ_count = 5'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            differ_count = differ_count + {4'd0, differ[i]};
+        for (position = 0; position < 16; position = position + 1) begin
+            differ_count = differ_count + {4'd0, differ[position]};
         end
     end
 
