@@ -4,7 +4,8 @@ source flow/settings.tcl
 set out $::env(SYNTH_OUT)
 file mkdir $out
 
-# abc reads no compressed Liberty, so the slow-corner views are unpacked into the build folder
+# abc reads no compressed Liberty, so the slow-corner views are unpacked into the build folder.
+# Each synthesis unpacks into a file of its own first, since both levels can run at once.
 proc plain_liberty {lib} {
     if {[file extension $lib] ne ".gz"} {
         return $lib
@@ -12,8 +13,8 @@ proc plain_liberty {lib} {
     set plain build/lib/[file rootname [file tail $lib]]
     if {![file exists $plain]} {
         file mkdir build/lib
-        exec gzip -dc $lib > $plain.part
-        file rename -force $plain.part $plain
+        exec gzip -dc $lib > $plain.[pid]
+        file rename -force $plain.[pid] $plain
     }
     return $plain
 }
