@@ -43,7 +43,8 @@ endef
 
 .PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
 	slice-stitch slice-cts slice-grt slice-route slice-final slice-final-views \
-	top-synth top-floorplan top-pdn top-scan top-place ci-flow check-floorplan check-floorplan-bad \
+	top-synth top-floorplan top-pdn top-scan top-place top-stitch top-cts top-grt top-route top-final \
+	top-final-views ci-flow check-floorplan check-floorplan-bad check-layout signoff \
 	cell-counts test clean
 
 all: top-place check-floorplan
@@ -73,7 +74,8 @@ slice-place: slice-scan
 	$(call run_stage,$(SLICE),place,build/$(SLICE)/scan.stamp flow/place.tcl constraints/$(SLICE).func.sdc \
 		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD) flow/place.tcl)
 
-# one session a corner, so that no view takes another corner's delays
+# views of the placed slice for CI's top placement, one session a corner, so that no view takes another
+# corner's delays
 slice-views: slice-place
 	$(call run_stage,$(SLICE),views,build/$(SLICE)/place.stamp flow/views.tcl constraints/$(SLICE).func.sdc \
 		$(SETTINGS), for corner in SS TT FF; do LEVEL=$(SLICE) CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
@@ -114,32 +116,81 @@ slice-final: slice-route
 			-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=build/$(SLICE)/6_final.gds \
 			-rd tech_file=build/$(SLICE)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
-# views of the routed slice, in the files that the placed stage wrote, one session a corner
+# the routed slice's hand-off views, which the top is built on, one session a corner
 slice-final-views: slice-final
 	$(call run_stage,$(SLICE),final_views,build/$(SLICE)/final.stamp flow/final_views.tcl \
 		constraints/$(SLICE).func.sdc $(SETTINGS), \
 		for corner in SS TT FF; do LEVEL=$(SLICE) CORNER=$$corner $(OPENROAD_LATE) flow/final_views.tcl || exit 1; done)
 
-# top, with the placed slice's abstract and timing views
+# top. It is built on the routed slice's views, or with SLICE_VIEWS=placed on the placed slice's, as in CI,
+# and every top stage restarts when the content of those views changes.
+SLICE_VIEWS ?= final
+ifeq ($(SLICE_VIEWS),placed)
+SLICE_VIEW_DIR := build/$(SLICE)/placed
+SLICE_VIEW_STAGE := slice-views
+else
+SLICE_VIEW_DIR := build/$(SLICE)
+SLICE_VIEW_STAGE := slice-final-views
+endif
+SLICE_VIEW_FILES := $(SLICE_VIEW_DIR)/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
+TOP_ENV := LEVEL=$(TOP) SLICE_VIEWS=$(SLICE_VIEW_DIR)
+
 top-synth:
 	$(call run_stage,$(TOP),synth,$(TOP_RTL) flow/synth.tcl $(SETTINGS), \
 		LEVEL=$(TOP) STATES=$(STATES) SYNTH_OUT=build/$(TOP) $(YOSYS) flow/synth.tcl)
 
-top-floorplan: top-synth slice-views
-	$(call run_stage,$(TOP),floorplan,build/$(TOP)/synth.stamp build/$(SLICE)/views.stamp flow/floorplan.tcl \
-		flow/$(TOP).pins constraints/$(TOP).func.sdc $(SETTINGS), LEVEL=$(TOP) $(OPENROAD) flow/floorplan.tcl)
+top-floorplan: top-synth $(SLICE_VIEW_STAGE)
+	$(call run_stage,$(TOP),floorplan,build/$(TOP)/synth.stamp $(SLICE_VIEW_FILES) flow/floorplan.tcl \
+		flow/$(TOP).pins constraints/$(TOP).func.sdc $(SETTINGS), $(TOP_ENV) $(OPENROAD) flow/floorplan.tcl)
 
 top-pdn: top-floorplan
-	$(call run_stage,$(TOP),pdn,build/$(TOP)/floorplan.stamp flow/pdn.tcl $(SETTINGS), \
-		LEVEL=$(TOP) $(OPENROAD) flow/pdn.tcl)
+	$(call run_stage,$(TOP),pdn,build/$(TOP)/floorplan.stamp build/$(SLICE)/ir_sources.toml flow/pdn.tcl \
+		$(SETTINGS), $(TOP_ENV) $(OPENROAD) flow/pdn.tcl)
 
 top-scan: top-pdn
 	$(call run_stage,$(TOP),scan,build/$(TOP)/pdn.stamp flow/scan.tcl $(SETTINGS), \
-		LEVEL=$(TOP) $(OPENROAD) flow/scan.tcl)
+		$(TOP_ENV) $(OPENROAD) flow/scan.tcl)
 
 top-place: top-scan
 	$(call run_stage,$(TOP),place,build/$(TOP)/scan.stamp flow/place.tcl constraints/$(TOP).func.sdc \
-		$(SETTINGS), LEVEL=$(TOP) $(OPENROAD) flow/place.tcl)
+		$(SETTINGS), $(TOP_ENV) $(OPENROAD) flow/place.tcl)
+
+# top, from placement to GDS
+top-stitch: top-place
+	$(call run_stage,$(TOP),stitch,build/$(TOP)/place.stamp flow/scan_stitch.tcl constraints/$(TOP).func.sdc \
+		$(SETTINGS), $(TOP_ENV) $(OPENROAD_LATE) flow/scan_stitch.tcl)
+
+top-cts: top-stitch
+	$(call run_stage,$(TOP),cts,build/$(TOP)/stitch.stamp flow/cts.tcl constraints/$(TOP).func.sdc \
+		$(SETTINGS), $(TOP_ENV) $(OPENROAD_LATE) flow/cts.tcl)
+
+top-grt: top-cts
+	$(call run_stage,$(TOP),grt,build/$(TOP)/cts.stamp flow/global_route.tcl constraints/$(TOP).func.sdc \
+		$(SETTINGS), $(TOP_ENV) $(OPENROAD_LATE) flow/global_route.tcl)
+
+top-route: top-grt
+	$(call run_stage,$(TOP),route,build/$(TOP)/grt.stamp flow/detail_route.tcl $(SETTINGS), \
+		$(TOP_ENV) $(OPENROAD_LATE) flow/detail_route.tcl)
+
+TOP_STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_128x64.lef $(SLICE_VIEW_DIR)/$(SLICE).lef
+
+# the slice's GDS goes into the top's as the layout of its four instances
+top-final: top-route
+	$(call run_stage,$(TOP),final,build/$(TOP)/route.stamp build/$(SLICE)/final.stamp flow/final.tcl $(SETTINGS), \
+		$(TOP_ENV) $(OPENROAD_LATE) flow/final.tcl && \
+		$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+			--output build/$(TOP)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir build/$(TOP) && \
+		GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -rd design_name=$(TOP) -rd in_def=build/$(TOP)/6_final.def \
+			-rd in_files="$(STREAM_GDS) build/$(SLICE)/6_final.gds" -rd seal_file= \
+			-rd out_file=build/$(TOP)/6_final.gds -rd tech_file=build/$(TOP)/klayout.lyt -rd layer_map= \
+			-r $(FLOW_HOME)/util/def2stream.py)
+
+# the block's own hand-off views, one session a corner
+top-final-views: top-final
+	$(call run_stage,$(TOP),final_views,build/$(TOP)/final.stamp flow/final_views.tcl \
+		constraints/$(TOP).func.sdc $(SETTINGS), \
+		for corner in SS TT FF; do $(TOP_ENV) CORNER=$$corner $(OPENROAD_LATE) flow/final_views.tcl || exit 1; done)
 
 # CI: the slice through global placement, failing on what the placement must never carry
 ci-flow: slice-scan
@@ -149,7 +200,17 @@ ci-flow: slice-scan
 # floorplan and scan targets on the placed levels
 check-floorplan: top-place
 	LEVEL=$(SLICE) $(OPENROAD) flow/check_floorplan.tcl
-	LEVEL=$(TOP) $(OPENROAD) flow/check_floorplan.tcl
+	$(TOP_ENV) $(OPENROAD) flow/check_floorplan.tcl
+
+# the floorplan, scan and layout targets on both routed levels: SLVT share, utilization, channels, pin
+# order, signal layers and scan chains
+check-layout: top-final
+	LEVEL=$(SLICE) STAGE=final $(OPENROAD) flow/check_floorplan.tcl
+	$(TOP_ENV) STAGE=final $(OPENROAD) flow/check_floorplan.tcl
+
+# every level to GDS, the sign-off command at each and the project's own checks; hours, outside CI
+signoff:
+	bash checks/signoff.sh
 
 # the check must fail on a pin order with two pins swapped
 check-floorplan-bad: slice-place

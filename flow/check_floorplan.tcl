@@ -2,12 +2,53 @@ source flow/settings.tcl
 if {[info exists ::env(PINS)]} {
     set pins $::env(PINS)
 }
+if {[info exists ::env(CHAINS)]} {
+    set scan_chain_file $::env(CHAINS)
+}
+
+# the placed database in CI, the routed one (STAGE=final) at sign-off
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 set failures 0
 proc verdict {name ok detail} {
     puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
     if {!$ok} {
         incr ::failures
     }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# the net behind the buffers and delay cells that repair put on a net
+proc through_buffers {net} {
+    set driver [driver_of $net]
+    while {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        set driver [driver_of $net]
+    }
+    return $net
+}
+
+# the clock port behind a clock pin, through the tree's buffers and the clock gates
+proc clock_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return "none"
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        if {[$driver findITerm $input] eq "NULL"} {
+            return "[$driver getName]"
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
 }
 
 proc macros {block} {
@@ -40,8 +81,8 @@ if {$level eq "mlse_slice"} {
 }
 odb::dbDatabase_destroy $floorplan
 
-# the rest on the placed database
-read_db $place_db
+# the rest on the placed or the final database
+read_db [expr {$stage eq "final" ? $final_db : $place_db}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -137,7 +178,28 @@ if {$level eq "mlse_slice"} {
     set by_name [lmap slice $slices { lindex $slice 0 }]
     set by_x [lmap slice [lsort -integer -index 2 $slices] { lindex $slice 0 }]
     verdict slice-order [expr {[llength $slices] == 4 && $by_name eq $by_x}] "slices west to east: $by_x"
+
+    # channels between neighbouring slices
+    set boxes [lmap name $by_x { [$block findInst $name] getBBox }]
+    set widths {}
+    for {set i 1} {$i < [llength $boxes]} {incr i} {
+        lappend widths [um [expr {[[lindex $boxes $i] xMin] - [[lindex $boxes [expr {$i - 1}]] xMax]}]]
+    }
+    verdict channels [expr {[llength $widths] == 3 && [tcl::mathfunc::max {*}$widths] <= $channel_max + 1e-6}] \
+        "[join [lmap width $widths { format %.3f $width }] {, }] um between slices, at most $channel_max"
 }
+
+# the IR feed points that the sign-off configuration includes must be those that the grid stage wrote
+set generated [expr {$level eq "mlse_slice" ? "$build/ir_sources.toml" : "$build/bumps.toml"}]
+set committed [expr {$level eq "mlse_slice" ? "signoff/mlse_slice.sources.toml" : "signoff/parakeet_mlse.bumps.toml"}]
+set file [open $generated]
+set expected [read $file]
+close $file
+set file [open $committed]
+set copy [read $file]
+close $file
+verdict feed-points [expr {[join [lrange [split $copy "\n"] 1 end] "\n"] eq $expected}] \
+    "$committed against $generated"
 
 # routing layers against the locked limits and the power grid as built
 set limits [open signoff/$level.limits.toml]
@@ -187,7 +249,117 @@ foreach inst [$block getInsts] {
 }
 verdict scan-flops [expr {$scan > 0 && [llength $plain] == 0}] \
     "$scan SDFH, [llength $plain] other flops[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
-puts "note scan chains are not stitched yet, so chain lengths and domains are not checked"
+if {$stage ne "final"} {
+    puts "note scan chains are stitched after placement, so chains are checked on the final database only"
+}
+
+if {$stage eq "final"} {
+    # SLVT share among the cells that do logic, without taps, fill and macros
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    verdict slvt [expr {$cells > 0 && $slvt <= $slvt_share_max * $cells}] [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" \
+        $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}] [expr {100 * $slvt_share_max}]]
+
+    # utilization of the routed level: cells and macros without fill over the core
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isFiller]} {
+            set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set core [$block getCoreArea]
+    puts [format "note utilization of the routed %s: %.1f%% (taps, tree and repair buffers included)" $level \
+        [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]]
+
+    # signal wires only up to the top signal layer
+    set wire_level 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        foreach shape [[$net getWire] getShapes] {
+            if {![$shape isVia]} {
+                set wire_level [expr {max($wire_level, [[$shape getTechLayer] getRoutingLevel])}]
+            }
+        }
+    }
+    verdict signal-wires [expr {$wire_level > 0 && $wire_level <= [[$tech findLayer $signal_top] getRoutingLevel]}] \
+        "signal wires up to M$wire_level"
+
+    # scan chains as written by the stitching stage: each flop's SI on the previous QN, the last QN on
+    # scan_out through its buffer, every flop of a chain on the chain's clock, and each length in bounds
+    set file [open $scan_chain_file]
+    set chain_lines [split [read $file] "\n"]
+    close $file
+    set chains {}
+    foreach line $chain_lines {
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        if {[regexp {^chain (\d+) (\S+) (\S+) (\d+)$} $line -> chain input output length]} {
+            dict set chains $chain [list $input $output $length {}]
+        } elseif {[regexp {^(\d+) (\d+) (\S+) ([01])$} $line -> chain position name parity]} {
+            set entry [dict get $chains $chain]
+            lset entry 3 [concat [lindex $entry 3] [list $name]]
+            dict set chains $chain $entry
+        } else {
+            verdict chain-file 0 "unread line in $scan_chain_file: $line"
+        }
+    }
+    set expected [dict keys $scan_chains]
+    verdict chain-ports [expr {[lsort -integer [dict keys $chains]] eq [lsort -integer $expected]}] \
+        "chains [join [dict keys $chains] {, }] in the file, [join $expected {, }] in the settings"
+    dict for {chain entry} $chains {
+        lassign $entry input output length names
+        set faults {}
+        if {[llength $names] != $length} {
+            lappend faults "the file lists [llength $names] flops for a length of $length"
+        }
+        set previous [[$block findBTerm $input] getNet]
+        set clocks {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend faults "$name is not in the layout"
+                break
+            }
+            if {[through_buffers [[$inst findITerm SI] getNet]] ne $previous} {
+                lappend faults "SI of $name is not on the previous flop's QN"
+                break
+            }
+            set previous [[$inst findITerm QN] getNet]
+            dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1
+        }
+        set port_net [[$block findBTerm $output] getNet]
+        set driver ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [through_buffers [[$driver findITerm A] getNet]] ne $previous} {
+            lappend faults "$output is not driven from the last flop"
+        }
+        set clock [dict get $scan_chains $chain]
+        if {[dict keys $clocks] ne [list $clock]} {
+            lappend faults "flops on [join [dict keys $clocks] {, }], expected $clock alone"
+        }
+        verdict chain-$chain [expr {[llength $faults] == 0}] [expr {[llength $faults] ? [join $faults "; "] :
+            "$length flops from $input to $output, all on $clock"}]
+        verdict chain-$chain-length [expr {$length <= $scan_chain_max}] "$length flops, at most $scan_chain_max"
+    }
+}
 
 if {$failures} {
     error "$failures floorplan checks failed for $level"

@@ -14,13 +14,16 @@ read_flow_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 
-# the tree builder would give the survivor memories a macro tree of their own and clock them early, so their
-# clock pins are taken off before the tree and hung on the register tree after it
+# the tree builder would give the memories a macro tree of their own and clock them early, so their clock
+# pins are taken off before the tree and hung on the register tree after it. The slices stay on the macro
+# tree, which the builder balances by the clock tree delay that their timing views give.
 set memory_clocks {}
-foreach memory [instances_of fakeram7_256x32] {
-    set pin [$memory findITerm clk]
-    lappend memory_clocks [list $memory [$pin getNet]]
-    $pin disconnect
+foreach macro $macros {
+    foreach memory [instances_of $macro] {
+        set pin [$memory findITerm clk]
+        lappend memory_clocks [list $memory [$pin getNet]]
+        $pin disconnect
+    }
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
@@ -103,6 +106,109 @@ read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the registers of each branch, by the clock gate or clock port at its root
+proc branch_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "clock net [$net getName] has no driver"
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict lappend branches [branch_root [[$inst findITerm CLK] getNet]] [string map {\\ {}} [$inst getName]]/CLK
+    }
+}
+
+# mean latency of each branch's registers at the slow corner, in ps
+proc branch_latencies {} {
+    global branches
+    set by_pin {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set by_pin [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners SS]]
+        }
+    }
+    set means {}
+    dict for {root pins} $branches {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [dict get $by_pin $pin]}]
+        }
+        dict set means $root [expr {$total / [llength $pins]}]
+    }
+    return $means
+}
+
+# The builder takes the clock gates for macros and clocks them with the slices, whose insertion delay it
+# balances, so the gated branches end up earlier than the free one. ctrl_clk comes from clk in the chip and
+# is timed against it at every crossing, but its own tree is far shorter. Buffers are put in ahead of each
+# clock gate and at the ctrl_clk port, one at a time, until every branch's mean latency reaches that of the
+# free clk branch at the slow corner.
+set delay_master [[ord::get_db] findMaster [lindex $clock_delay_buffer 0]]
+set inserted 0
+set means [branch_latencies]
+set target [dict get $means clk]
+dict for {root mean} $means {
+    if {$root eq "clk"} {
+        continue
+    }
+    if {$root eq "ctrl_clk"} {
+        set root_net [[$block findBTerm ctrl_clk] getNet]
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    } else {
+        set loads [list [[$block findInst $root] findITerm CLK]]
+        set root_net [[lindex $loads 0] getNet]
+    }
+    set location [[[lindex $loads 0] getInst] getLocation]
+    set stages 0
+    while {$target - [dict get $means $root] > $clock_balance_tolerance} {
+        if {$stages == $clock_balance_stages} {
+            error "$root is still [expr {$target - [dict get $means $root]}] ps early after $stages buffers"
+        }
+        set name clock_balance_$inserted
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block $name]
+        $delayed setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+        [$buffer findITerm [lindex $clock_delay_buffer 1]] connect $root_net
+        [$buffer findITerm [lindex $clock_delay_buffer 2]] connect $delayed
+        set loads [list [$buffer findITerm [lindex $clock_delay_buffer 1]]]
+        incr stages
+        incr inserted
+        estimate_parasitics -placement
+        set means [branch_latencies]
+    }
+    puts [format "branch %s: %d buffers, mean latency %.1f ps against %.1f ps at SS" $root $stages \
+        [dict get $means $root] $target]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -134,16 +240,29 @@ puts $report "hold  FF  [corner_slack FF min]"
 # clock arrival at the registers alone, by the same measure as the port budgets
 puts $report ""
 set arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict for {corner time} $corners {
-        dict lappend arrivals $corner [sta::time_sta_ui $time]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict lappend arrivals [list $clock $corner] [sta::time_sta_ui $time]
+        }
     }
 }
-dict for {corner times} $arrivals {
+dict for {key times} $arrivals {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $report [format "registers %s  latency min %.1f mean %.1f max %.1f ps, spread %.1f ps over %d pins" $corner \
-        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+    puts $report [format "registers %s %s  latency min %.1f mean %.1f max %.1f ps, spread %.1f ps over %d pins" \
+        {*}$key [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
         [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+}
+
+# clock arrival at each slice's pin, to which the slice's own tree adds its insertion delay
+foreach slice [instances_of mlse_slice] {
+    set vertex [lindex [[sta::find_pin [$slice getName]/clk] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        dict for {corner time} $corners {
+            puts $report [format "%s clock pin %s %s  arrival %.1f ps" [$slice getName] $clock $corner \
+                [sta::time_sta_ui $time]]
+        }
+    }
 }
 close $report
 

@@ -3,47 +3,108 @@ load_checkpoint $place_db
 set_thread_count $late_threads
 set block [ord::get_db_block]
 
-# flops by place
+# the clock port behind a flop, through clock gates and buffers
+proc clock_port {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [clock_port [[$inst findITerm CLK] getNet]]
+        }
+        if {[string match BUF* $master]} {
+            return [clock_port [[$inst findITerm A] getNet]]
+        }
+        error "clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# flops by clock and place
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        lappend flops [list $inst [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        dict lappend flops [clock_port [[$inst findITerm CLK] getNet]] [list $inst \
+            [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
 }
-set flop_count [llength $flops]
-if {$flop_count < $scan_chain_count} {
-    error "only $flop_count scan flops"
+set flop_count 0
+dict for {clock members} $flops {
+    incr flop_count [llength $members]
+    puts "scan flops on $clock: [llength $members]"
 }
 
-# every chain takes a horizontal band of equal flop count, chain 0 in the south. The scan inputs sit at the
-# west end of the south edge and the outputs at the east end, so each band is walked from west to east in
-# strips that alternate upwards and downwards.
-set by_height [lsort -real -index 2 $flops]
+# a synchronizer's first stage may not end a chain, since its output would then leave the block
+proc ends_on_synchronizer {order} {
+    return [string match *u_sync.capture* [[lindex $order end] getName]]
+}
+
+# the flops of each clock are shared among its chains in bands of equal flop count across the longer side
+# of their spread, the first chain in the south or west. The scan ports sit on the south edge, so a tall
+# band is walked from west to east in strips that alternate upwards and downwards, and a wide band from
+# south to north in strips that alternate eastwards and westwards.
 set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set first [expr {$chain * $flop_count / $scan_chain_count}]
-    set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-    set band [lrange $by_height $first $last]
-    set west [tcl::mathfunc::min {*}[lmap flop $band { lindex $flop 1 }]]
-    set keyed {}
-    foreach flop $band {
-        lassign $flop inst x y
-        set strip [expr {int(($x - $west) / $scan_strip_width)}]
-        set height [expr {$strip % 2 ? -$y : $y}]
-        lappend keyed [list $strip $height $x $inst]
+foreach clock [dict keys $flops] {
+    if {$clock ni [dict values $scan_chains]} {
+        error "no scan chain takes the flops on $clock"
     }
-    set keyed [lsort -real -index 2 $keyed]
-    set keyed [lsort -real -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    lappend chains [lmap entry $keyed { lindex $entry 3 }]
+}
+foreach clock [lsort -unique [dict values $scan_chains]] {
+    set ports {}
+    foreach {port chain_clock} $scan_chains {
+        if {$chain_clock eq $clock} {
+            lappend ports $port
+        }
+    }
+    set members [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : {}}]
+    set count [llength $members]
+    if {$count < [llength $ports]} {
+        error "only $count scan flops on $clock for [llength $ports] chains"
+    }
+    set xs [lmap flop $members { lindex $flop 1 }]
+    set ys [lmap flop $members { lindex $flop 2 }]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >=
+        [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    if {!$tall} {
+        set members [lmap flop $members { lassign $flop inst x y; list $inst $y $x }]
+    }
+    set by_band [lsort -real -index 2 $members]
+    set chain_count [llength $ports]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set first [expr {$index * $count / $chain_count}]
+        set last [expr {($index + 1) * $count / $chain_count - 1}]
+        set band [lrange $by_band $first $last]
+        set start [tcl::mathfunc::min {*}[lmap flop $band { lindex $flop 1 }]]
+        set keyed {}
+        foreach flop $band {
+            lassign $flop inst across along
+            set strip [expr {int(($across - $start) / $scan_strip_width)}]
+            set height [expr {$strip % 2 ? -$along : $along}]
+            lappend keyed [list $strip $height $across $inst]
+        }
+        set keyed [lsort -real -index 2 $keyed]
+        set keyed [lsort -real -index 1 $keyed]
+        set keyed [lsort -integer -index 0 $keyed]
+        set order [lmap entry $keyed { lindex $entry 3 }]
+        if {[ends_on_synchronizer $order]} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+        if {[ends_on_synchronizer $order]} {
+            error "chain [lindex $ports $index] ends on a synchronizer's first stage"
+        }
+        dict set chains [lindex $ports $index] $order
+    }
 }
 
 # stitching. SI of each flop moves from its own QN to the previous flop's QN, so every stage inverts.
 set tie_nets {}
-set chain 0
-foreach order $chains {
+dict for {chain order} $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $order {
         set scan_input [$inst findITerm SI]
@@ -67,7 +128,6 @@ foreach order $chains {
     lappend tie_nets [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $previous
-    incr chain
 }
 
 # tie cells left without a load
@@ -95,21 +155,19 @@ set file [open $scan_chain_file w]
 puts $file "# chain position flop inversions, flop names as in the netlist without the escape"
 puts $file "# SI takes the previous QN, so the flop at position p holds scan_in inverted p times, and scan_out"
 puts $file "# (the last flop's QN through a buffer) gives scan_in after N clocks inverted N times for a chain of N."
-set chain 0
-foreach order $chains {
+dict for {chain order} $chains {
     puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
     set position 0
     foreach inst $order {
         puts $file "$chain $position [string map {\\ {}} [$inst getName]] [expr {$position % 2}]"
         incr position
     }
-    incr chain
 }
 close $file
 
-set lengths [lmap order $chains { llength $order }]
+set lengths [lmap order [dict values $chains] { llength $order }]
 set wire 0.0
-foreach order $chains {
+foreach order [dict values $chains] {
     for {set i 1} {$i < [llength $order]} {incr i} {
         set a [[lindex $order [expr {$i - 1}]] getLocation]
         set b [[lindex $order $i] getLocation]
@@ -117,7 +175,7 @@ foreach order $chains {
     }
 }
 puts [format "scan chains: %d flops in %d chains of %s, %.0f um between flops" $flop_count \
-    $scan_chain_count [join $lengths /] $wire]
+    [dict size $chains] [join $lengths /] $wire]
 
 # the chains are timed with scan_en free, so that the shift paths and the scan_en tree get repaired too
 read_sdc $sdc

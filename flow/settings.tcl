@@ -46,6 +46,7 @@ switch $level {
         set signal_layers {M2 M5}
         set clock_layers {M4 M5}
         set supply_layer M6
+        set scan_chains {0 clk 1 clk 2 clk 3 clk}
     }
     parakeet_mlse {
         set macros $top_macros
@@ -54,6 +55,7 @@ switch $level {
         set signal_layers {M2 M7}
         set clock_layers {M4 M7}
         set supply_layer M9
+        set scan_chains {16 clk 17 clk 18 clk 19 ctrl_clk}
     }
     default {
         error "unknown level $level"
@@ -118,9 +120,10 @@ set bump_pad 16.0
 set place_density 0.62
 set slvt_share_max 0.25
 
-# scan chains
-set scan_chain_count 4
+# scan chains, each given above as its port index and the clock of its flops. A chain should hold about
+# 700 flops, which the layout check takes as at most 770.
 set scan_strip_width 3.0
+set scan_chain_max 770
 
 # clock tree
 set late_threads 6
@@ -128,6 +131,9 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
+set clock_delay_buffer {BUFx4_ASAP7_75t_L A Y}
+set clock_balance_tolerance 5.0
+set clock_balance_stages 40
 
 # routing
 set routing_adjustment 0.25
@@ -148,8 +154,12 @@ set global_route_db $build/5_1_grt.odb
 set route_db $build/5_2_route.odb
 set final_db $build/6_final.odb
 set final_def $build/6_final.def
-set slice_lef build/mlse_slice/mlse_slice.lef
-set slice_lib_prefix build/mlse_slice/mlse_slice
+
+# the top is built on the routed slice's views, which are also its hand-off views. CI places the top on the
+# placed slice's views, which are kept in a folder of their own.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/mlse_slice"}]
+set slice_lef $slice_views/mlse_slice.lef
+set slice_lib_prefix $slice_views/mlse_slice
 
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -202,12 +212,15 @@ proc read_constraints {path} {
 
 # the slow and the fast corner in one session, for the repairs after the clock tree. Reports name the corner.
 proc load_checkpoint_corners {db} {
-    global dont_use platform macro_libs
+    global dont_use platform macro_libs level slice_lib_prefix
     define_corners SS FF
     source $platform/liberty_suppressions.tcl
     foreach corner {SS FF} {
         foreach lib [concat [liberty_files $corner] $macro_libs] {
             read_liberty -corner $corner $lib
+        }
+        if {$level eq "parakeet_mlse"} {
+            read_liberty -corner $corner ${slice_lib_prefix}_$corner.lib
         }
     }
     read_db $db

@@ -1,5 +1,10 @@
-include = "signoff/parakeet_mlse.limits.toml"
+# the top's IR run is fed only under the bump pads, on the M9 straps
+include = ["signoff/parakeet_mlse.limits.toml", "signoff/parakeet_mlse.bumps.toml"]
 design = "design.json"
+
+# the routed slice's views; CI's early run takes the placed slice's (build/mlse_slice/placed)
+[vars]
+slice_views = "build/mlse_slice"
 
 [files]
 synth = "build/parakeet_mlse/synth.v"
@@ -28,9 +33,9 @@ model = "tb/models/fakeram7_256x32.v"
 
 [[macro]]
 name = "mlse_slice"
-lef = "build/mlse_slice/mlse_slice.lef"
+lef = "$slice_views/mlse_slice.lef"
 gds = "build/mlse_slice/6_final.gds"
-lib = { slow = "build/mlse_slice/mlse_slice_SS.lib", typical = "build/mlse_slice/mlse_slice_TT.lib", fast = "build/mlse_slice/mlse_slice_FF.lib" }
+lib = { slow = "$slice_views/mlse_slice_SS.lib", typical = "$slice_views/mlse_slice_TT.lib", fast = "$slice_views/mlse_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
