@@ -103,9 +103,23 @@ module reversal_buffer (
     end
 
 `ifndef SYNTHESIS
+    // The checks start once the reset has been held for eight cycles. Every flop starts unknown, and the
+    // reset pipelines ahead of this module hold fewer than eight stray values.
+    reg [3:0] reset_cycles;
+
+    initial reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_n ? 4'd0 : reset_cycles + 4'd1;
+        end
+    end
+
+    wire checking = reset_cycles == 4'd8;
+
     // a write during readout only takes entries already read
     always @(posedge clk) begin
-        if (reset_n && push) begin
+        if (checking && reset_n && push) begin
             assert (!(push_last && reading));
             if (reading) begin
                 assert (read_up ? (write_address < read_address) : (write_address > read_address));

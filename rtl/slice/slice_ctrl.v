@@ -45,9 +45,23 @@ module slice_ctrl (
     assign block_end = step && last_step;
 
 `ifndef SYNTHESIS
+    // The checks start once the reset has been held for eight cycles. Every flop starts unknown, and the
+    // reset pipelines ahead of this module hold fewer than eight stray values.
+    reg [3:0] reset_cycles;
+
+    initial reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reset_cycles != 4'd8) begin
+            reset_cycles <= datapath_reset_n ? 4'd0 : reset_cycles + 4'd1;
+        end
+    end
+
+    wire checking = reset_cycles == 4'd8;
+
     // a block is exactly 256 samples
     always @(posedge clk) begin
-        if (datapath_reset_n && step) begin
+        if (checking && datapath_reset_n && step) begin
             assert (step_first == (step_count == 8'd0));
         end
     end

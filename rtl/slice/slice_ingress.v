@@ -40,9 +40,23 @@ module slice_ingress (
     end
 
 `ifndef SYNTHESIS
+    // The checks start once the reset has been held for eight cycles. Every flop starts unknown, and the
+    // reset pipelines ahead of this module hold fewer than eight stray values.
+    reg [3:0] reset_cycles;
+
+    initial reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_n ? 4'd0 : reset_cycles + 4'd1;
+        end
+    end
+
+    wire checking = reset_cycles == 4'd8;
+
     // no sample after a BIST start until the test has ended
     always @(posedge clk) begin
-        if (reset_n && smp_valid) begin
+        if (checking && reset_n && smp_valid) begin
             assert (!bist_request && !bist_running);
         end
     end

@@ -55,9 +55,23 @@ module survivor (
     assign bist_rdata = memory_data;
 
 `ifndef SYNTHESIS
+    // The checks start once the reset has been held for eight cycles. Every flop starts unknown, and the
+    // reset pipelines ahead of this module hold fewer than eight stray values.
+    reg [3:0] reset_cycles;
+
+    initial reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_n ? 4'd0 : reset_cycles + 4'd1;
+        end
+    end
+
+    wire checking = reset_cycles == 4'd8;
+
     // the traceback never reads the memory that the trellis is writing
     always @(posedge clk) begin
-        if (reset_n && !bist_select && write_enable && read_enable) begin
+        if (checking && reset_n && !bist_select && write_enable && read_enable) begin
             assert (write_memory != read_memory);
         end
     end

@@ -129,9 +129,23 @@ module traceback #(
     assign decision = state[STATE_BITS-1:STATE_BITS-2];
 
 `ifndef SYNTHESIS
+    // The checks start once the reset has been held for eight cycles. Every flop starts unknown, and the
+    // reset pipelines ahead of this module hold fewer than eight stray values.
+    reg [3:0] reset_cycles;
+
+    initial reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_n ? 4'd0 : reset_cycles + 4'd1;
+        end
+    end
+
+    wire checking = reset_cycles == 4'd8;
+
     // the previous traceback is done with its memory before a block ends
     always @(posedge clk) begin
-        if (reset_n && block_end) begin
+        if (checking && reset_n && block_end) begin
             assert (!searching && !read_enable);
         end
     end

@@ -139,12 +139,28 @@ module packer #(
         end
     end
 
+`ifndef SYNTHESIS
+    // The checks start once the reset has been held for eight cycles. Every flop starts unknown, and the
+    // reset pipelines ahead of this module hold fewer than eight stray values.
+    reg [3:0] reset_cycles;
+
+    initial reset_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reset_cycles != 4'd8) begin
+            reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
+        end
+    end
+
+    wire checking = reset_cycles == 4'd8;
+
     // the decision buffer takes a row within a few cycles, far less than the 32 that fill one
     always @(posedge clk) begin
-        if (rst_n && !flush && payload) begin
+        if (checking && rst_n && !flush && payload) begin
             assert (!pending[fill]);
         end
     end
+`endif
 
     // head, tail and LMS stores
     always @(posedge clk) begin
@@ -191,14 +207,16 @@ module packer #(
         end
     end
 
+`ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (rst_n && !flush && payload && (index == 8'd15)) begin
+        if (checking && rst_n && !flush && payload && (index == 8'd15)) begin
             assert (!head_valid || head_taken);
             assert (!lms_valid || lms_taken);
         end
-        if (rst_n && !flush && tail && (index == 8'd224)) begin
+        if (checking && rst_n && !flush && tail && (index == 8'd224)) begin
             assert (!tail_valid || tail_taken);
         end
     end
+`endif
 
 endmodule
