@@ -42,8 +42,8 @@ define run_stage
 endef
 
 .PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-views slice-image \
-	slice-stitch slice-cts slice-grt slice-route slice-final slice-final-views \
-	top-synth top-floorplan top-pdn top-scan top-place top-stitch top-cts top-grt top-route top-final \
+	slice-stitch slice-cts slice-grt slice-route slice-eco slice-final slice-final-views \
+	top-synth top-floorplan top-pdn top-scan top-place top-stitch top-cts top-grt top-route top-eco top-final \
 	top-final-views ci-flow check-floorplan check-floorplan-bad check-layout signoff \
 	cell-counts test clean
 
@@ -107,8 +107,13 @@ STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7
 	$(ASAP7)/lef/fakeram7_256x32.lef
 STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-slice-final: slice-route
-	$(call run_stage,$(SLICE),final,build/$(SLICE)/route.stamp flow/final.tcl $(SETTINGS), \
+# repair on the extracted routing where timing or the hold margin is missed
+slice-eco: slice-route
+	$(call run_stage,$(SLICE),eco,build/$(SLICE)/route.stamp flow/eco.tcl constraints/$(SLICE).func.sdc $(SETTINGS), \
+		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/eco.tcl)
+
+slice-final: slice-eco
+	$(call run_stage,$(SLICE),final,build/$(SLICE)/eco.stamp flow/final.tcl $(SETTINGS), \
 		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/final.tcl && \
 		$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 			--output build/$(SLICE)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir build/$(SLICE) && \
@@ -176,8 +181,12 @@ TOP_STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(A
 	$(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_128x64.lef $(SLICE_VIEW_DIR)/$(SLICE).lef
 
 # the slice's GDS goes into the top's as the layout of its four instances
-top-final: top-route
-	$(call run_stage,$(TOP),final,build/$(TOP)/route.stamp build/$(SLICE)/final.stamp flow/final.tcl $(SETTINGS), \
+top-eco: top-route
+	$(call run_stage,$(TOP),eco,build/$(TOP)/route.stamp flow/eco.tcl constraints/$(TOP).func.sdc $(SETTINGS), \
+		$(TOP_ENV) $(OPENROAD_LATE) flow/eco.tcl)
+
+top-final: top-eco
+	$(call run_stage,$(TOP),final,build/$(TOP)/eco.stamp build/$(SLICE)/final.stamp flow/final.tcl $(SETTINGS), \
 		$(TOP_ENV) $(OPENROAD_LATE) flow/final.tcl && \
 		$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 			--output build/$(TOP)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir build/$(TOP) && \

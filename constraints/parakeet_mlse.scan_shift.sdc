@@ -59,3 +59,8 @@ set_input_delay {*}$control -max 2000 $control_inputs
 set_input_delay {*}$control -min 0 $control_inputs
 set_output_delay {*}$control -max 2000 $control_outputs
 set_output_delay {*}$control -min 0 $control_outputs
+
+# resets
+# Both reset pins are asynchronous. In shift they reach the flops and clock gates only through the D and
+# enable inputs, which scan_en overrides, so they have no hold check. Setup stays timed.
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -299,6 +299,52 @@ without its driving cell and with parasitics extracted from the routing.
      - mlse_slice.lef, mlse_slice_SS.lib, _TT.lib, _FF.lib
      - slice-final-views
 
+Top clock trees and scan chains
+-------------------------------
+
+Scan chains
+~~~~~~~~~~~
+
+The top carries chains 16 to 19. The stitch stage finds the clock port
+behind every SDFH flop through the clock gates and shares each clock's
+flops among its chains: the 3,597 ``clk`` flops among chains 16 to 18
+(1,199 each) and the 65 ``ctrl_clk`` flops in chain 19. No chain crosses a
+clock, so no lockup latch is needed. The strip is wide and low, so each
+clock's flops are cut into bands of equal count from west to east, and
+each band is walked from south to north in strips 3 um high, eastwards and
+westwards in turn. A chain must not end on a synchronizer's first stage,
+whose output would then leave the block, so the stage swaps such a flop
+with the one before it and fails if that does not help. The chain file is
+build/parakeet_mlse/scan_chains.txt, in the slice's format.
+
+Chains 16 to 18 hold 1,199 flops against the plan's 700 or so, because
+the top has about 3,600 ``clk`` flops against the 13,000 cells of the
+plan, and the block has only 20 scan ports. They set the shift time of
+the block (about 12 us at 100 MHz).
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder puts the four slice clock pins and the top's clock gates
+on a macro tree, and the ungated registers on a tree of their own, which it
+balances against the macro tree using the slice views' clock tree delay
+(``min_clock_tree_path`` and ``max_clock_tree_path``, about 170 to 270 ps
+at SS). The three SRAMs are taken off before and hung on the register tree
+afterwards, as in the slice. The gated branches then arrive about 60 to
+100 ps before the ungated registers, because the builder balances the
+gates' own subtrees only against each other. ``ctrl_clk`` gets a tree of
+its own of about 85 ps, almost 400 ps ahead of the ``clk`` registers,
+although every path between the two clocks is timed as synchronous.
+
+The clock tree stage therefore balances each branch after the tree is
+built. It groups the registers by the clock gate or clock port at the root
+of their branch and puts BUFx4 buffers, one at a time, ahead of each clock
+gate and at the ``ctrl_clk`` port, until the branch's mean latency at SS
+reaches that of the ungated ``clk`` registers. At the top this took 3 or 4
+buffers per gate and 16 on ``ctrl_clk``, and brought the spread of the
+``clk`` registers from 140 to 84 ps at SS. The same step runs in the slice,
+whose branches are already balanced.
+
 Power grid
 ----------
 

@@ -343,3 +343,32 @@ the BIST engines and the register file are clocked through the
 20 chains: chains 4s to 4s+3 in slice s, chains 16 to 18 in the top's
 ``clk`` domain and chain 19 in its ``ctrl_clk`` domain. Until scan insertion
 the scan outputs are tied low.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 13eca7b. A later change to rtl/ needs a
+reason from a report, a review finding or a failing test, which its commit
+message and a record in runs/ give. The outline is fixed with the RTL, so
+a later netlist changes the slices' utilization and not the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - block outline
+     - 341.928 x 170.964 um (2:1)
+   * - die area
+     - 58,457.4 um2
+   * - slice outline
+     - 75.816 x 116.640 um, 51.9% utilization at the floorplan
+   * - slice pitch and channels
+     - 86.016 um, 10.200 um
+   * - bump grid
+     - VDD and VSS pads of 16 um on a 50 um checkerboard, landing on M9;
+       columns at x = 20.964 um plus multiples of 50 um, rows at
+       y = 33.612 um plus multiples of 50 um, VDD where the column and row
+       indices have an even sum
+
+The die area is a goal of the block's sign-off from the freeze on.

@@ -278,59 +278,77 @@ Scripts of the project
 ----------------------
 
 The sign-off tool leaves some targets to the project. The scripts below
-cover them. Those not written yet stand in signoff/pending under keys
-without a colon.
+cover them, each with a bad input that it must fail on. ``make signoff``
+runs every one after both levels' sign-off runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 60 15
+   :widths: 25 55 20
 
    * - script
      - check
-     - status
-   * - scan shift simulation
-     - A pattern is shifted through each of the 20 chains of the final
-       netlist in ``scan_shift`` and must arrive intact at ``scan_out``.
-     - planned
-   * - four-state reset simulation
-     - Icarus simulation of the netlist from an unknown state. After the
-       resets no control output (stream handshakes, AXI4-Lite readies and
-       valids) may be unknown.
-     - planned
-   * - flat timing
-     - The final netlists and parasitics of the top and the four slice
-       instances are linked and timed flat in both modes at both corners,
-       because sign-off at the top sees the slice only through its Liberty
-       view.
-     - planned
-   * - utilization and SLVT share
-     - The slices start at 52% utilization, and SLVT cells are at most 25%
-       of all cells.
-     - utilization at the floorplan in flow/check_floorplan.tcl; SLVT share
-       in each level's placement report
-   * - per-instance IR report
-     - For each rail and each slice instance, the top's drop at the
-       instance plus the slice's own drop, scaled to 1.25 times peak power,
-       must stay within 3% of 0.7 V.
-     - planned
-   * - floorplan and pin order check
-     - The placed design and the flow settings keep the outline, the
-       keep-outs, the macro orientations, the routing layers and the pin
-       sides and order of flow/parakeet_mlse.pins. A bad input is kept to
-       show that the check fails.
-     - flow/check_floorplan.tcl, in CI
+     - bad input
+   * - checks/scan_flush
+     - A random sequence is shifted at 100 MHz through every chain of the
+       gate-level netlists in Icarus, with both clock ports on the tester's
+       clock, ``scan_en`` and ``test_mode`` high. Each ``scan_out`` must
+       return its ``scan_in`` N clocks later, inverted N times, with no
+       unknown bit once the chain is full, and every flop of the chain file
+       must hold its bit at its position. Every scan flop must lie on a
+       chain. Flops get 100 ps of clock-to-output delay, so that the
+       zero-delay clock tree gives no race. Shift timing is left to sign-off.
+     - a flop's SI on the wrong net, a skipped flop, an inverter at
+       ``scan_out``, and chain files that are short, inconsistent or
+       unreadable
+   * - checks/reset_four_state
+     - Icarus runs of the RTL and of the netlists from unknown flops. Both
+       resets are held for their minimum lengths, together and each alone,
+       and from the cycle in which a reset is in effect until 400 cycles
+       after it releases no control output (stream handshakes, AXI4-Lite
+       readies, valids and responses, ``scan_out``) may be unknown or
+       floating.
+     - no reset at all
+   * - checks/flat_timing
+     - The final netlists of the top and the slice are linked, the top's
+       SPEF and each slice copy's SPEF (``read_spef -path``) are read, and
+       the block is timed flat in sta in both modes at SS, TT and FF. It
+       fails on negative slack, unannotated nets, unconstrained endpoints
+       or any reading error. The slice's SRAMs get the top's 10% derate of
+       typical-only views.
+     - a net missing from the SPEF, an unknown cell, a bad SPEF line, a
+       missing file, a 600 ps clock, output delays removed, a slice copy
+       without its SPEF, a slice that does not link
+   * - checks/ir_instances
+     - For each rail and slice instance, the top's worst drop at the
+       instance's supply pins plus the slice's own worst drop, scaled to
+       1.25 times peak power, must stay within 3% of 0.7 V. It also gives
+       the top's worst drop at the strip's cells and draws one IR map per
+       rail and level.
+     - a missing column, an unreadable line, a missing file, an instance
+       without nodes, a drop over the limit
+   * - flow/check_floorplan.tcl
+     - On the placed levels (CI) and, with ``STAGE=final``, on the routed
+       ones: outline utilization, keep-outs, macro orientation and order,
+       channels between slices, pin sides and the order of the pins files,
+       routing and supply layers, the feed points that the sign-off
+       configurations include, scan flops; on the routed levels also the
+       SLVT share (at most 25% of cells), signal wires up to the top signal
+       layer, and every scan chain against its file (connections, one
+       clock per chain, at most 770 flops).
+     - a pins file with two pins swapped (in CI)
 
 Continuous integration
 ----------------------
 
 CI runs on every landing. It runs the model's tests, checks that the
-committed cases are current, runs the slice and control unit tests, runs
-``signoff run --only lock,design,bench,mutants`` at both levels, takes the slice
-through global placement, runs ``signoff run --early`` at both levels and
-runs the floorplan check on the design and on its bad input. Coverage
-joins CI from RTL freeze. ``make signoff`` (not written yet) rebuilds every level from a clean
-checkout and runs the sign-off tool and the scripts above. It takes hours
-and runs outside CI.
+committed cases are current, runs the slice and control unit tests and the
+four-state reset check on the RTL, runs ``signoff run --only
+lock,design,bench,mutants,coverage`` at both levels, takes the slice
+through global placement, places the top on the placed slice's views, runs
+``signoff run --early`` at both levels and runs the floorplan check on the
+design and on its bad input. ``make signoff`` rebuilds every level from a
+clean checkout and runs the sign-off tool and the scripts above. It takes
+hours and runs outside CI.
 
 Requirements and evidence
 -------------------------
@@ -356,13 +374,13 @@ of their exit criteria.
      - sign-off ``size``, cell counts in runs/
    * - scan, clock gating and memory BIST (5)
      - ``bist``, tests/control/ (March C- on faulty memories), ``gatesim``,
-       scan shift simulation
+       checks/scan_flush
    * - outline, utilization, channels, pins and layers (6)
      - floorplan and pin order check, sign-off ``routing``
    * - bumps and IR drop per slice instance (7)
      - sign-off ``ir`` at both levels, per-instance IR report
    * - timing targets and SLVT share (8)
-     - sign-off timing checks, flat timing, SLVT share script
+     - sign-off timing checks, checks/flat_timing, the layout check
    * - resets alone and together, at minimum length and in mid-transfer
      - ``resets``, four-state reset simulation, ``gatesim`` from random
        starts

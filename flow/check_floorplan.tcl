@@ -282,18 +282,22 @@ if {$stage eq "final"} {
     puts [format "note utilization of the routed %s: %.1f%% (taps, tree and repair buffers included)" $level \
         [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]]
 
-    # signal wires only up to the top signal layer
+    # signal wires only up to the top signal layer, read from the routed nets of the final DEF
     set wire_level 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-            continue
-        }
-        foreach shape [[$net getWire] getShapes] {
-            if {![$shape isVia]} {
-                set wire_level [expr {max($wire_level, [[$shape getTechLayer] getRoutingLevel])}]
+    set file [open $final_def]
+    set in_nets 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            break
+        } elseif {$in_nets} {
+            foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) M(\d)} $line] {
+                set wire_level [expr {max($wire_level, $layer)}]
             }
         }
     }
+    close $file
     verdict signal-wires [expr {$wire_level > 0 && $wire_level <= [[$tech findLayer $signal_top] getRoutingLevel]}] \
         "signal wires up to M$wire_level"
 
@@ -329,7 +333,8 @@ if {$stage eq "final"} {
         set previous [[$block findBTerm $input] getNet]
         set clocks {}
         foreach name $names {
-            set inst [$block findInst $name]
+            # the file gives the names without the escapes that the database keeps before brackets
+            set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
             if {$inst eq "NULL"} {
                 lappend faults "$name is not in the layout"
                 break

@@ -188,7 +188,7 @@ dict for {root mean} $means {
         set buffer [odb::dbInst_create $block $delay_master $name]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block $name]
+        set delayed [odb::dbNet_create $block ${name}_clock]
         $delayed setSigType CLOCK
         foreach iterm $loads {
             $iterm disconnect

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_checkpoint $route_db
+load_checkpoint $eco_db
 set_thread_count $late_threads
 set block [ord::get_db_block]
 

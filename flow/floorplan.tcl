@@ -38,6 +38,11 @@ if {$level eq "mlse_slice"} {
     set core_height [snap [expr {$core_area / $core_width}] $row_height]
     set width [expr {$core_width + 2 * $inset}]
     set height [expr {$core_height + 2 * $inset}]
+
+    # the outline is frozen with the RTL, so a later netlist changes the utilization and not the outline
+    puts [format "slice outline at %.0f%%: %.3f x %.3f um, frozen at %.3f x %.3f um" [expr {100 * $utilization}] \
+        $width $height {*}$frozen_slice_outline]
+    lassign $frozen_slice_outline width height
 } else {
     set slice_master [[ord::get_db] findMaster mlse_slice]
     set slice_width [um [$slice_master getWidth]]
@@ -45,6 +50,9 @@ if {$level eq "mlse_slice"} {
     set pitch [slice_pitch $slice_width]
     set width [expr {2 * $outline_margin + 3 * $pitch + $slice_width}]
     set height [expr {$width / 2}]
+    if {abs($width - [lindex $frozen_block_outline 0]) > 1e-6 || abs($height - [lindex $frozen_block_outline 1]) > 1e-6} {
+        error "block outline $width x $height um differs from the frozen [join $frozen_block_outline { x }] um"
+    }
     set strip [expr {$height - $slice_height - $outline_margin}]
     set inset $top_core_margin
     puts [format "slices: %.3f x %.3f um, pitch %.3f um, channels %.3f um, strip %.3f um" \

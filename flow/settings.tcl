@@ -76,7 +76,10 @@ set abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # floorplan
+# the outlines were derived at 52% utilization from the netlist of the RTL freeze and are fixed since
 set utilization 0.52
+set frozen_slice_outline {75.816 116.640}
+set frozen_block_outline {341.928 170.964}
 set row_height 0.270
 set site_width 0.054
 set slice_core_margin 1.08
@@ -152,6 +155,7 @@ set scan_chain_file $build/scan_chains.txt
 set cts_db $build/4_cts.odb
 set global_route_db $build/5_1_grt.odb
 set route_db $build/5_2_route.odb
+set eco_db $build/5_3_eco.odb
 set final_db $build/6_final.odb
 set final_def $build/6_final.def
 
