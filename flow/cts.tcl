@@ -27,7 +27,10 @@ foreach macro $macros {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets {*}$clock_tree_args
+if {$clock_wire_max ne ""} {
+    repair_clock_nets -max_wire_length $clock_wire_max
+}
 estimate_parasitics -placement
 
 # leaf nets under a clock net, through the tree's buffers
@@ -105,6 +108,72 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A leaf whose farthest sinks see a slow edge is split in two: a copy of its buffer, fed from the same net
+# and placed among half of the sinks, takes the sinks beyond the middle of the leaf's longer side. The slew
+# at SS on the placement's estimate is held below the sign-off limit at TT, since routing makes it worse.
+proc slow_leaves {} {
+    global clock_leaf_slew
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_leaf_slew} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstDriverInst]
+        if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+            dict set found [$net getName] $net
+        }
+    }
+    return [dict values $found]
+}
+
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+    set leaves [slow_leaves]
+    if {[llength $leaves] == 0} {
+        break
+    }
+    foreach net $leaves {
+        set driver [$net getFirstDriverInst]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+            }
+        }
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+
+        set name clock_split_$splits
+        set twin [odb::dbInst_create $block [$driver getMaster] $name]
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far])}]
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block ${name}_clock]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        incr splits
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "clock leaves split: $splits, [llength [slow_leaves]] left above $clock_leaf_slew ps"
 
 # the registers of each branch, by the clock gate or clock port at its root
 proc branch_root {net} {

@@ -27,17 +27,17 @@ proc worst_slack_at {corner delay} {
 set before [list [worst_slack_at SS max] [worst_slack_at FF min]]
 puts [format "routed: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
 
-# repair on the extracted wires where the routed design misses setup, slew or the hold margin. The router
+# repair on the extracted wires where the routed design misses setup, hold or slew. The router
 # here does not reroute around wires that it finds, so every signal wire is taken up after the repair and
 # the whole design is routed again along its guides, which the incremental global route has renewed for
 # the nets that the repair changed.
 set slew_misses [sta::max_slew_violation_count]
-if {[lindex $before 0] < 0 || [lindex $before 1] < $hold_margin || $slew_misses > 0} {
+if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || $slew_misses > 0} {
     puts "eco: $slew_misses slew misses"
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routing_hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental

@@ -26,12 +26,12 @@ proc worst_slack_at {corner delay} {
 set before [list [worst_slack_at SS max] [worst_slack_at FF min]]
 puts [format "at global route: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
 
-# repair on the routed estimate, only where the figures after the tree did not hold
-if {[lindex $before 0] < 0 || [lindex $before 1] < $hold_margin} {
+# repair on the routed estimate, with room for what detailed routing costs hold
+if {[lindex $before 0] < 0 || [lindex $before 1] < $routing_hold_margin} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $routing_hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -47,6 +47,8 @@ switch $level {
         set clock_layers {M4 M5}
         set supply_layer M6
         set scan_chains {0 clk 1 clk 2 clk 3 clk}
+        set clock_tree_args {}
+        set clock_wire_max {}
     }
     parakeet_mlse {
         set macros $top_macros
@@ -56,6 +58,10 @@ switch $level {
         set clock_layers {M4 M7}
         set supply_layer M9
         set scan_chains {16 clk 17 clk 18 clk 19 ctrl_clk}
+        # the slices' clock pins stand 86 um apart, so each gets a macro cluster of its own, and the long
+        # wires of the macro tree along the strip get buffers
+        set clock_tree_args {-macro_clustering_max_diameter 40}
+        set clock_wire_max 60
     }
     default {
         error "unknown level $level"
@@ -134,9 +140,12 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
+# the routed wires cost up to 17 ps of hold against the global route's estimate
+set routing_hold_margin 25
 set clock_delay_buffer {BUFx4_ASAP7_75t_L A Y}
 set clock_balance_tolerance 5.0
 set clock_balance_stages 40
+set clock_leaf_slew 45.0
 
 # routing
 set routing_adjustment 0.25
