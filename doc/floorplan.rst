@@ -255,9 +255,18 @@ Routing and final views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals are routed on M2 to M5, below the M6 supply straps, with a
-resource reduction of 25% on each layer in global routing. When hold at
-the fast corner or setup at the slow corner misses after global routing,
-the stage repairs it incrementally with the same margin. Fill cells
+resource reduction of 25% on each layer in global routing. When setup at
+the slow corner misses after global routing, or hold at the fast corner
+falls below the routing margin, the stage repairs it incrementally to that
+margin: 10 ps in the slice, whose hold moved by 2 ps from the global route
+to the routed layout, and 25 ps at the top, whose first pass lost up to
+17 ps there. (A margin of 25 ps in the slice took 2,433 hold buffers, mostly
+on the scan shift paths.) The ECO stage then extracts the routing and, only where setup, hold
+or slew still misses, repairs on the extracted wires to the same margin.
+The router does not route around wires that it finds in the database, so
+that stage takes up every signal wire and routes the design again along
+the guides, which the incremental global route has renewed for the
+changed nets. Fill cells
 (FILLERxp5 and FILLER, without decap) go in after detailed routing. The
 GDS is streamed by KLayout from the final DEF with the kit's layer map,
 and the standard cells stay instances of the kit's cell layouts. The SRAM
@@ -290,6 +299,10 @@ without its driving cell and with parasitics extracted from the routing.
      - detail_route.tcl
      - 5_2_route.odb
      - slice-route
+   * - ECO on the routing
+     - eco.tcl
+     - 5_3_eco.odb, 5_3_eco.rpt
+     - slice-eco
    * - fill and GDS
      - final.tcl
      - 6_final.odb, 6_final.def, 6_final.gds
@@ -340,10 +353,19 @@ The clock tree stage therefore balances each branch after the tree is
 built. It groups the registers by the clock gate or clock port at the root
 of their branch and puts BUFx4 buffers, one at a time, ahead of each clock
 gate and at the ``ctrl_clk`` port, until the branch's mean latency at SS
-reaches that of the ungated ``clk`` registers. At the top this took 3 or 4
-buffers per gate and 16 on ``ctrl_clk``, and brought the spread of the
-``clk`` registers from 140 to 84 ps at SS. The same step runs in the slice,
-whose branches are already balanced.
+reaches that of the ungated ``clk`` registers. In the first pass of the top
+this took 3 or 4 buffers per gate and 16 on ``ctrl_clk``, and brought the
+spread of the ``clk`` registers from 140 to 84 ps at SS. The same step runs
+in the slice, where it adds a buffer ahead of a few of its eight gates.
+
+Before the balancing, a leaf whose sinks see more than 45 ps of slew at SS
+on the placement's estimate is split: a copy of its buffer, fed from the
+same net and placed among the far half of the sinks, takes that half.
+Routing makes the slew worse than the estimate, and the sign-off limit is
+60 ps at TT. At the top the tree builder also gets a macro cluster for each
+slice, whose clock pins stand 86 um apart, and clock wires over 60 um get
+buffers, since the first pass left the far slices' clock pins behind an
+unbuffered wire of the macro tree along the strip.
 
 Power grid
 ----------

@@ -49,6 +49,7 @@ switch $level {
         set scan_chains {0 clk 1 clk 2 clk 3 clk}
         set clock_tree_args {}
         set clock_wire_max {}
+        set routing_hold_margin 10
     }
     parakeet_mlse {
         set macros $top_macros
@@ -62,6 +63,8 @@ switch $level {
         # wires of the macro tree along the strip get buffers
         set clock_tree_args {-macro_clustering_max_diameter 40}
         set clock_wire_max 60
+        # detailed routing cost the first pass up to 17 ps of hold against the global route's estimate
+        set routing_hold_margin 25
     }
     default {
         error "unknown level $level"
@@ -140,8 +143,6 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
-# the routed wires cost up to 17 ps of hold against the global route's estimate
-set routing_hold_margin 25
 set clock_delay_buffer {BUFx4_ASAP7_75t_L A Y}
 set clock_balance_tolerance 5.0
 set clock_balance_stages 40
