@@ -62,5 +62,7 @@ set_output_delay {*}$control -min 0 $control_outputs
 
 # resets
 # Both reset pins are asynchronous. In shift they reach the flops and clock gates only through the D and
-# enable inputs, which scan_en overrides, so they have no hold check. Setup stays timed.
+# enable inputs, which scan_en overrides, so they have no hold check, and they are bounded by one
+# tester period as in func by one period of their clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
