@@ -32,6 +32,7 @@ puts [format "routed: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
 # the whole design is routed again along its guides, which the incremental global route has renewed for
 # the nets that the repair changed.
 set slew_misses [sta::max_slew_violation_count]
+set repaired 0
 if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || $slew_misses > 0} {
     puts "eco: $slew_misses slew misses"
     global_route -start_incremental
@@ -55,11 +56,18 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || $slew_misses > 0} {
         -save_guide_updates -verbose 1
     set violations [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"] "violation type:*"]]
     puts "router violations after the eco: $violations"
+    write_db $eco_db
+    set repaired 1
 
     extract $build/5_3_eco_after.spef
     puts [format "after the eco: setup SS %.1f ps, hold FF %.1f ps" [worst_slack_at SS max] [worst_slack_at FF min]]
 }
-write_db $eco_db
+
+# extraction drops the router's patches from the database in memory, so the checkpoint is written before
+# it after a repair, and is the routed one unchanged otherwise
+if {!$repaired} {
+    file copy -force $route_db $eco_db
+}
 
 set report [open $build/5_3_eco.rpt w]
 puts $report "$level after the eco, extracted, scan_en and test_mode free"
