@@ -79,3 +79,33 @@ not give yet.
      - 0
      - 0
      - 3,951.2
+   * - 2026-12-24-top-first-pass.rst
+     - b64095f
+     - ``parakeet_mlse``
+     - GDS and sign-off
+     - +80.7 (flow constraints, routed)
+     - 0
+     - -6.8
+     - 0
+     - 0
+     - --
+   * - 2026-12-24-signoff.rst, run B
+     - 5dee945
+     - ``mlse_slice``
+     - GDS and sign-off (SIGNOFF PASS)
+     - +201.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,953.5
+   * - 2026-12-24-signoff.rst, run A
+     - top flow of 5dee945
+     - ``parakeet_mlse``
+     - GDS and sign-off (open)
+     - +35.8
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - 3,763.0
