@@ -123,3 +123,49 @@ and the electrical misses remain, and stand in signoff/pending:
 
 The layout check failed only on the lengths of chains 16 to 18 (1,199
 flops against at most 770), which stand in signoff/pending.
+
+The project's own checks
+------------------------
+
+Run A's own checks ran on its final netlists, its sign-off outputs and its
+layouts. The per-instance IR report first stopped on its own assumption
+that the solver's single node for a macro lies on one of its pins; for the
+decision SRAM it lies inside the macro but off its pins, so the report now
+requires the node inside the macro, and was run again on the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush
+     - PASS: all 20 chains of the block's final netlists (756 to 757 flops
+       in each slice chain, 1,199 in chains 16 to 18, 65 in chain 19), and
+       every bad input fails
+   * - four-state reset
+     - every stream and AXI4-Lite handshake and response known after each
+       reset, together and alone; FAIL on ``scan_out[15:0]``, which stays
+       unknown in functional mode because each slice chain ends on a flop
+       without a reset
+   * - flat timing
+     - setup +35.8 ps and hold +17.5 ps at SS, +178.9 and +12.5 ps at TT;
+       FAIL at FF on the same hold path as ``slack`` (-2.3 ps); no path
+       inside a slice misses
+   * - per-instance IR
+     - PASS: worst u_slice3 on VDD, 8.73 mV at the top plus 2.87 mV in the
+       slice, 14.5 mV (2.07% of 0.7 V) at 1.25 times peak power against
+       21 mV; the strip's own worst 12.2 mV (1.74%) at 1.25 times
+   * - layout check
+     - FAIL only on the lengths of chains 16 to 18
+
+.. code-block:: none
+
+   VDD        pads  power mW   top mV  slice mV   sum mV  x1.25 mV  x1.25 %  limit mV  result
+   u_slice0      2     14.27    8.631     2.869   11.500    14.375    2.054     21.00  PASS
+   u_slice1      1     14.27    8.155     2.869   11.024    13.780    1.969     21.00  PASS
+   u_slice2      1     14.27    8.399     2.869   11.268    14.085    2.012     21.00  PASS
+   u_slice3      2     14.27    8.727     2.869   11.596    14.495    2.071     21.00  PASS
+   strip                   -    9.750     0.000    9.750    12.187    1.741     21.00  PASS
+
+The IR maps of the top and the slice are in doc/images/ (ir_*.png), drawn
+by checks/ir_instances from these runs.

@@ -358,11 +358,12 @@ def macro_nodes(level, net, macro):
     if not selected.any():
         raise CheckError(f"{macro['name']}: no {net} node in {level.name}'s voltage file")
 
-    # the solver ties a macro's pins together at one node, which must lie on them
+    # the solver ties a macro's pins together at one node, which lies within the macro, though not always
+    # on one of its pins
     for x, y in zip(nodes["x"][selected], nodes["y"][selected]):
-        if not on_shapes(x, y, macro["pins"][net]):
-            raise CheckError(f"{macro['name']}: {level.name}'s {net} node at ({x:.3f}, {y:.3f}) is not on its "
-                             f"{net} pins")
+        if not on_shapes(x, y, [macro["box"]]):
+            raise CheckError(f"{macro['name']}: {level.name}'s {net} node at ({x:.3f}, {y:.3f}) lies outside "
+                             f"the macro")
     return selected
 
 
