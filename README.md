@@ -44,14 +44,16 @@ frozen as of commit 13eca7b, with the outline.
 | channels | at most 12 um | 10.2 um | layout check, run A |
 | IR drop, slice | 0.5% of 0.7 V at peak power | 0.41% (2.87 mV) | run B, 5dee945 |
 | IR drop, top | 1.9% at peak power | 1.41% (9.9 mV), fed under the bump pads | run A, top flow of 5dee945 |
-| IR drop per slice instance | 3% of 0.7 V at 1.25 times peak power | not yet run on a clean top | open |
+| IR drop per slice instance | 3% of 0.7 V at 1.25 times peak power | worst 2.07% (u_slice3, VDD); maps in doc/images/ir_*.png | checks/ir_instances on run A |
 | clock slew | at most 60 ps at TT | 44.2 ps top, slice passes | run A; run B |
 | die area (goal from RTL freeze) | at most 58,457 um2 | 58,457 um2 | run A |
 | cells | about 109,000 | 144,107 synthesized (8 states) | runs/cell_counts.rst, 4d5a21d |
 | scan chains | about 700 flops | slice 756 to 757, top 1,199 (chains 16 to 18) and 65 | layout check, run A |
 | memory BIST | passes in simulation of the final netlist | passes in `gatesim` of both levels' final netlists | run B (slice), run A (top) |
 | mutants | 26 of 30, 14 of 20 control | slice 29/30 and 20/20, top 30/30 and 18/20 | runs/2026-12-23-function.rst, 9936aca |
-| coverage | 90% lines and branches | slice 99.4% and 99.2%, top 99.6% and 98.6% | run B; runs/2026-12-24-signoff.rst |
+| coverage | 90% lines and branches | slice 99.4% and 96.0%, top 99.6% and 97.4% | run B (slice), run A (top) |
+| scan flush | every chain intact | all 20 chains pass on the final netlists | checks/scan_flush on run A |
+| four-state reset | no control output unknown after reset | every handshake and response known; `scan_out[15:0]` unknown | checks/reset_four_state on run A |
 
 ## What is closed and what is open
 
@@ -71,10 +73,10 @@ Open, each in signoff/pending with its figure:
   runs/signoff.csv waits for a passing run.
 - The top's chains 16 to 18 hold 1,199 flops against about 700.
 - The block has 144,107 cells after synthesis against about 109,000.
-- The own checks have not all run on a clean top yet: the per-instance IR
-  report, flat timing, the scan flush and the four-state run of the final
-  netlists (rows scan_flush, reset_four_state, flat_timing,
-  ir_per_instance).
+- The four-state run of the final netlists leaves `scan_out[15:0]`
+  unknown in functional mode, because each slice chain ends on a flop
+  without a reset; flat timing misses the same 2.3 ps hold endpoint as the
+  top's sign-off. The scan flush and the per-instance IR report pass.
 
 ## Tools
 
