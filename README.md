@@ -39,7 +39,7 @@ frozen as of commit 13eca7b, with the outline.
 | hold, slice | 0 ps at FF | +7.9 ps | run B, 5dee945 |
 | setup, top | 0 ps at SS | +35.8 ps (routed, extracted, slices by their views) | run A, top flow of 5dee945 |
 | hold, top | 0 ps at FF | -2.3 ps at one endpoint (`s_axis_tdata[1]`) | run A, top flow of 5dee945 |
-| SLVT share | at most 25% of cells | 17.6% slice (routed), 4.1% top (placed) | layout check, run A; runs/2026-12-23-placement.rst |
+| SLVT share | at most 25% of cells | 17.6% slice, 3.5% top (routed); block 14.8% | layout check, run A |
 | slice utilization | 52% at the start | 51.9% at the floorplan, 55.6% routed | layout check, run A |
 | channels | at most 12 um | 10.2 um | layout check, run A |
 | IR drop, slice | 0.5% of 0.7 V at peak power | 0.41% (2.87 mV) | run B, 5dee945 |
