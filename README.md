@@ -47,7 +47,7 @@ frozen as of commit 13eca7b, with the outline.
 | IR drop per slice instance | 3% of 0.7 V at 1.25 times peak power | worst 2.07% (u_slice3, VDD); maps in doc/images/ir_*.png | checks/ir_instances on run A |
 | clock slew | at most 60 ps at TT | 44.2 ps top, slice passes | run A; run B |
 | die area (goal from RTL freeze) | at most 58,457 um2 | 58,457 um2 | run A |
-| cells | about 109,000 | 144,107 synthesized (8 states) | runs/cell_counts.rst, 4d5a21d |
+| cells | about 109,000 | 144,107 synthesized (8 states), 146,327 placed | runs/cell_counts.rst, 4d5a21d; layout check, run A |
 | scan chains | about 700 flops | slice 756 to 757, top 1,199 (chains 16 to 18) and 65 | layout check, run A |
 | memory BIST | passes in simulation of the final netlist | passes in `gatesim` of both levels' final netlists | run B (slice), run A (top) |
 | mutants | 26 of 30, 14 of 20 control | slice 29/30 and 20/20, top 30/30 and 18/20 | runs/2026-12-23-function.rst, 9936aca |
