@@ -124,6 +124,26 @@ and the electrical misses remain, and stand in signoff/pending:
 The layout check failed only on the lengths of chains 16 to 18 (1,199
 flops against at most 770), which stand in signoff/pending.
 
+Run B's top, with the configuration of commits 495c15c and e21b9c1, gave
+the same figures as run A (setup +35.8 ps, hold -2.3 ps, 73.1 mW,
+152,834 um of wire), and every check but the three pending ones passed,
+``drc`` and ``levels`` among them:
+
+.. code-block:: none
+
+   OPEN  electrical   10 of 13 items passed
+   OPEN  slack        34 of 36 items passed
+   OPEN  record       0 of 1 items passed
+   PASS  drc          3 of 3 items passed, 2021 s
+           note: the deck ran on 126 of the die's 630 windows; --seed draws others
+   PASS  levels
+   SIGNOFF OPEN parakeet_mlse (not signed off): 26 passed; open: slack, electrical, record;
+         not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make signoff`` reports the top's step as failed, since only SIGNOFF PASS
+counts. Its first slice step also failed, on ``record`` alone, before the
+slice was recorded.
+
 The project's own checks
 ------------------------
 

@@ -99,10 +99,10 @@ not give yet.
      - 0
      - 0
      - 3,953.5
-   * - 2026-12-24-signoff.rst, run A
-     - top flow of 5dee945
+   * - 2026-12-24-signoff.rst, runs A and B
+     - 5dee945
      - ``parakeet_mlse``
-     - GDS and sign-off (open)
+     - GDS and sign-off (SIGNOFF OPEN)
      - +35.8
      - 0
      - -2.3

@@ -24,26 +24,28 @@ the south edge. The routed slice is in doc/images/mlse_slice_routed.png
 
 ## Status
 
-Not signed off. The slice `mlse_slice` gives SIGNOFF PASS on a clean
-checkout (run B of runs/2026-12-24-signoff.rst, commit 5dee945). The top
-`parakeet_mlse` is routed to GDS and its whole sign-off run is open on a
-hold miss of 2.3 ps at one sample input, slew and output-buffer misses and
-its record, each in signoff/pending; its figures below come from run A of
-the same record, whose top flow is that of commit 5dee945. The RTL is
-frozen as of commit 13eca7b, with the outline.
+Not signed off. On a clean checkout of commit 5dee945 (run B of
+runs/2026-12-24-signoff.rst) the slice `mlse_slice` gives SIGNOFF PASS and
+the top `parakeet_mlse` gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, IR
+and the levels check among them, and three are open, each in
+signoff/pending: a hold miss of 2.3 ps at one sample input at FF, slew and
+output-buffer misses, and the top's record. Run A of the same record,
+whose top flow equals run B's, gave the same top figures and ran the
+project's own checks. The RTL is frozen as of commit 13eca7b, with the
+outline.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | throughput | at least 3.5 symbols per cycle | 3.500 | bench `test=workload`, run B, 5dee945 |
 | setup, `clk`, slice | 0 ps at SS | +201.6 ps (routed, extracted) | run B, 5dee945 |
 | hold, slice | 0 ps at FF | +7.9 ps | run B, 5dee945 |
-| setup, top | 0 ps at SS | +35.8 ps (routed, extracted, slices by their views) | run A, top flow of 5dee945 |
-| hold, top | 0 ps at FF | -2.3 ps at one endpoint (`s_axis_tdata[1]`) | run A, top flow of 5dee945 |
+| setup, top | 0 ps at SS | +35.8 ps (routed, extracted, slices by their views) | run B, 5dee945 |
+| hold, top | 0 ps at FF | -2.3 ps at one endpoint (`s_axis_tdata[1]`) | run B, 5dee945 |
 | SLVT share | at most 25% of cells | 17.6% slice, 3.5% top (routed); block 14.8% | layout check, run A |
 | slice utilization | 52% at the start | 51.9% at the floorplan, 55.6% routed | layout check, run A |
 | channels | at most 12 um | 10.2 um | layout check, run A |
 | IR drop, slice | 0.5% of 0.7 V at peak power | 0.41% (2.87 mV) | run B, 5dee945 |
-| IR drop, top | 1.9% at peak power | 1.41% (9.9 mV), fed under the bump pads | run A, top flow of 5dee945 |
+| IR drop, top | 1.9% at peak power | 1.41% (9.9 mV), fed under the bump pads | run B, 5dee945 |
 | IR drop per slice instance | 3% of 0.7 V at 1.25 times peak power | worst 2.07% (u_slice3, VDD); maps in doc/images/ir_*.png | checks/ir_instances on run A |
 | clock slew | at most 60 ps at TT | 44.2 ps top, slice passes | run A; run B |
 | die area (goal from RTL freeze) | at most 58,457 um2 | 58,457 um2 | run A |
