@@ -189,3 +189,11 @@ requires the node inside the macro, and was run again on the same files.
 
 The IR maps of the top and the slice are in doc/images/ (ir_*.png), drawn
 by checks/ir_instances from these runs.
+
+Run B's own checks, on its own outputs and with the scripts of commit
+5dee945, gave the same results as run A's: the scan flush passed, the
+four-state run kept ``scan_out[15:0]`` unknown, flat timing missed only the
+2.3 ps hold path at FF, and the layout check failed only on the chain
+lengths. Its per-instance IR report stopped on the node assumption that
+commit 62d6ec4 corrects, so the IR table above is run A's, on a top whose
+flow and figures equal run B's.
