@@ -248,3 +248,91 @@ cell-counts:
 
 clean:
 	rm -rf build/$(SLICE) build/$(TOP) build/counts
+
+# cells and flops of every unit at both levels, from a synthesis that keeps the hierarchy. Clock gates,
+# synchronizers, BIST engines and SRAM wrappers count with the unit that holds them, and the SRAMs and slices
+# themselves are left out.
+.PHONY: unit-counts
+unit-counts:
+	@pids=""; \
+	for level in $(SLICE) $(TOP); do \
+	    mkdir -p build/unit_counts/$$level; \
+	    UNIT_STATS=1 LEVEL=$$level STATES=$(STATES) SYNTH_OUT=build/unit_counts/$$level $(YOSYS) flow/synth.tcl \
+	        > build/unit_counts/$$level/synth.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do \
+	    wait $$pid || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "unit-counts: synthesis failed, logs in build/unit_counts/"; exit 1; fi
+	@set -o pipefail; \
+	for level in $(SLICE) $(TOP); do \
+	    awk '/^=== / { module = $$2; next } \
+	        module == "design" { next } \
+	        NF == 3 && $$3 == "cells" { cells[module] += $$1; next } \
+	        NF == 3 && $$3 ~ /^DFF/ { flops[module] += $$1 } \
+	        NF == 3 && ($$3 ~ /^fakeram/ || $$3 == "mlse_slice") { cells[module] -= $$1 } \
+	        END { \
+	            for (module in cells) { \
+	                split(module, part, "[$$]"); \
+	                base[module] = part[1]; \
+	                path[module] = (2 in part) ? part[2] : part[1]; \
+	                unit_at[path[module]] = part[1]; \
+	            } \
+	            for (module in cells) { \
+	                unit = base[module]; \
+	                if (unit ~ /^(clock_gate|sync|march_c|sram_[0-9x]+)$$/) { \
+	                    parent = path[module]; \
+	                    do { sub(/[.][^.]+$$/, "", parent) } while (!(parent in unit_at) && index(parent, ".")); \
+	                    unit = unit_at[parent]; \
+	                } else { \
+	                    count[unit]++; \
+	                } \
+	                unit_cells[unit] += cells[module]; \
+	                unit_flops[unit] += flops[module]; \
+	            } \
+	            for (unit in unit_cells) print unit, count[unit], unit_cells[unit], unit_flops[unit] + 0; \
+	        }' build/unit_counts/$$level/synth_stat.txt \
+	    | sort -k3,3nr \
+	    | awk -v level=$$level '{ \
+	            if (NR == 1) printf "%-16s %-16s %9s %8s %8s\n", "level", "unit", "instances", "cells", "flops"; \
+	            name = ($$1 == level) ? "(own logic)" : $$1; \
+	            printf "%-16s %-16s %9d %8d %8d\n", level, name, $$2, $$3, $$4; \
+	            cells += $$3; \
+	            flops += $$4; \
+	        } \
+	        END { printf "%-16s %-16s %9s %8d %8d\n\n", level, "total", "", cells, flops }' \
+	    || exit 1; \
+	done
+
+# hand-off folder build/handoff from the routed databases and outputs of one make signoff run, never committed
+.PHONY: handoff handoff-bad
+HANDOFF_OPENROAD := openroad -no_init -threads 4 -exit
+
+handoff: handoff-bad
+	OPENROAD="$(HANDOFF_OPENROAD)" KLAYOUT="$(KLAYOUT)" bash flow/handoff/handoff.sh
+
+# the pin order comparison must fail on a pins file with two pins swapped, and the abstract check on a slice
+# abstract without its M6 obstruction
+handoff-bad:
+	@mkdir -p build/handoff_bad
+	@if LEVEL=$(TOP) PINS=tests/handoff/swapped.pins OUT=build/handoff_bad/pin_order.tsv $(HANDOFF_OPENROAD) \
+		flow/handoff/pin_order.tcl > build/handoff_bad/pin_order.log 2>&1; then \
+	    echo "pin_order.tcl passed a swapped pin order"; exit 1; \
+	fi
+	@while IFS= read -r line; do \
+	    grep -qF -- "$$line" build/handoff_bad/pin_order.log \
+	        || { echo "pin_order.tcl failed, but without: $$line"; exit 1; }; \
+	done < tests/handoff/swapped.expected
+	@grep -F -f tests/handoff/swapped.expected build/handoff_bad/pin_order.log
+	@echo "pin_order.tcl failed on tests/handoff/swapped.pins as expected"
+	@awk '$$0 == "    LAYER M6 ;" { skip = 1; next } skip { skip = 0; next } { print }' \
+		build/$(SLICE)/$(SLICE).lef > build/handoff_bad/$(SLICE)_open_m6.lef
+	@if LEVEL=$(SLICE) LEF=build/handoff_bad/$(SLICE)_open_m6.lef OUT=build/handoff_bad/lef/$(SLICE).lef \
+		$(HANDOFF_OPENROAD) flow/handoff/abstract.tcl > build/handoff_bad/abstract.log 2>&1; then \
+	    echo "abstract.tcl passed a slice abstract without its M6 obstruction"; exit 1; \
+	fi
+	@grep -F "FAIL abstract: obstructions on M1 M2 M3 M4 M5, expected M1 to M6" build/handoff_bad/abstract.log \
+		|| { echo "abstract.tcl failed, but not with the expected message"; exit 1; }
+	@echo "abstract.tcl failed on a slice abstract without its M6 obstruction as expected"

@@ -20,9 +20,10 @@ step() {
     fi
 }
 
-# the sign-off command passes a level only with SIGNOFF PASS; OPEN and PARTIAL exit 0 but are not signed off
+# The sign-off command passes a level only with SIGNOFF PASS; OPEN and PARTIAL exit 0 but are not signed
+# off. Each run records its figures in runs/signoff.csv, which is committed from the run that passes.
 signoff_level() {
-    signoff run "signoff/$1.toml" -j 4 | tee "$out/verdict_$1.txt"
+    signoff run "signoff/$1.toml" -j 4 --record | tee "$out/verdict_$1.txt"
     grep -q "^SIGNOFF PASS" "$out/verdict_$1.txt"
 }
 

@@ -63,10 +63,10 @@ set_input_delay {*}$control -min 0 $control_inputs
 set_output_delay {*}$control -max 1100 $control_outputs
 set_output_delay {*}$control -min 0 $control_outputs
 
-# scan ports, chain 19 in the control domain
+# scan ports, chain 21 in the control domain
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -74,10 +74,10 @@ set_input_delay {*}$core -max 500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$control -max 500 [get_ports {scan_in[19]}]
-set_input_delay {*}$control -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$control -max 500 [get_ports {scan_out[19]}]
-set_output_delay {*}$control -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$control -max 500 [get_ports {scan_in[21]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[21]}]
+set_output_delay {*}$control -max 500 [get_ports {scan_out[21]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[21]}]
 
 # resets
 # both reset pins are asynchronous and enter two-flop synchronizers, so the pin-to-synchronizer path is bounded

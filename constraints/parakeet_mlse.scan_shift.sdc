@@ -43,7 +43,7 @@ set control [at_mean_arrival ctrl_clk]
 # core domain ports, scan chains 0 to 18
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid m_axis_tready rst_n}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid}]
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -52,9 +52,9 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# control domain ports, scan chain 19
-set control_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready ctrl_rst_n scan_in[19]}]
-set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[19]}]
+# control domain ports, scan chain 21
+set control_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready ctrl_rst_n scan_in[21]}]
+set control_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[21]}]
 set_input_delay {*}$control -max 2000 $control_inputs
 set_input_delay {*}$control -min 0 $control_inputs
 set_output_delay {*}$control -max 2000 $control_outputs

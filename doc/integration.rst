@@ -10,6 +10,13 @@ from the chip, and it is powered from bumps over its own area. The ports
 and the register map are specified in :doc:`interface`, and the outline in
 :doc:`floorplan`.
 
+Measured figures below name the run that gave them. Run A and run B are
+the two clean runs of ``make signoff`` in runs/2026-12-24-signoff.rst,
+whose top flow is that of commit 5dee945 and whose top views are
+identical. That layout still has 20 scan chains. Figures marked planned
+belong to the 22-chain layout described here, and they are replaced by
+measured ones from the release run.
+
 Clocks
 ------
 
@@ -29,12 +36,12 @@ Clocks
      - control clock
      - 400 MHz (2.5 ns)
      - ``clk`` divided by 2 in the chip's clock generator, each rising edge
-       within 30 ps either side of the ``clk`` rising edge that it comes
-       from
+       at the ``ctrl_clk`` pin within 30 ps either side of the ``clk``
+       rising edge at the ``clk`` pin that it comes from
    * - both
      - scan shift
      - 100 MHz (10 ns)
-     - the tester's clock on both ports
+     - the tester's clock on both ports, in phase
 
 The block does not divide ``clk`` itself, because the sixteen blocks share
 one control interconnect, which cannot take its clock from any one block.
@@ -42,12 +49,36 @@ Both clocks must therefore be delivered to every block. Every path between
 the two domains is timed as synchronous and no synchronizer sits between
 them, so the 30 ps window is a hard requirement. The constraints add it to
 the setup and hold uncertainty of every path between the two clocks, and a
-larger offset can break hold on those paths in silicon.
+larger offset can break hold on those paths in silicon. In scan shift the
+constraints take ``ctrl_clk`` as ``clk`` undivided, with the same 30 ps
+allowance between the two ports.
 
 The clock pins lie under slice 2, near the middle of the south edge, and
-each clock has its own tree inside the block. The insertion delay that the
-chip's clock tree must balance against comes with the block's Liberty view
-from the sign-off run.
+each clock has its own tree inside the block. The chip balances its trees
+against the insertion delay that the block's Liberty view gives on each
+clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The
+figures of run A are below, for the rising edge. The clock trees change
+with the next run, so they are replaced by the release run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin, run A
+     - SS
+     - TT
+     - FF
+   * - ``clk``, earliest to latest sink
+     - 117 to 483 ps
+     - 92 to 374 ps
+     - 78 to 313 ps
+   * - ``ctrl_clk``, earliest to latest sink
+     - 439 to 452 ps
+     - 326 to 335 ps
+     - 259 to 266 ps
+
+The port budgets below count from the mean clock arrival at the block's own
+registers, not from the clock pin. In the flat timing of run A that
+arrival is 475 ps after the ``clk`` pin at SS and 356 ps at TT.
 
 Resets
 ------
@@ -56,8 +87,8 @@ Both resets are asynchronous and active low. Each pin enters a two-flop
 synchronizer in its own domain and then a short reset pipeline, so the
 internal reset starts and ends a few cycles after the pin's edges. Every
 flop in the block resets synchronously, and both clocks must run while a
-reset pin is low. The minimum low times below include the synchronizer and
-the pipeline.
+reset pin is low. The minimum low times below are those of the
+specification and include the synchronizer and the pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -67,13 +98,13 @@ the pipeline.
      - minimum low time
      - effect of this reset alone
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles (10 ns)
      - Resets the whole core domain: the datapath, the slices, the taps,
        every register and counter, and BIST. ``s_axis_tready``,
        ``m_axis_tvalid`` and the AXI4-Lite readies are low during it. An
        AXI4-Lite response that is already waiting is still given.
    * - ``ctrl_rst_n``
-     - 4 ``ctrl_clk`` cycles
+     - 4 ``ctrl_clk`` cycles (10 ns)
      - Resets only the AXI4-Lite slave, whose readies are low during it.
        A transaction in progress is dropped without a response, although a
        write that was already accepted has taken effect. The datapath, the
@@ -85,8 +116,11 @@ stream symbol 0. A core reset withdraws a decision beat that is presented
 at the time, so the capture side must be reset with the block or treat its
 stream as restarted.
 
-In ``test_mode`` the synchronizers are bypassed, and the reset pins drive
-the internal resets directly.
+The reset pins need no timing from the chip beyond the minimum length. The
+path from each pin to its synchronizer is bounded by one period of its
+clock in functional operation and by one tester period in scan shift, and
+has no hold check. In ``test_mode`` the synchronizers are bypassed, and the
+reset pins drive the internal resets directly.
 
 Sample and decision streams
 ---------------------------
@@ -137,24 +171,26 @@ in :doc:`interface`.
 Taps written after a restart and before the first block starts form the
 taps of the first twelve blocks, so software should write the taps and
 ``CONTROL`` before the sample stream begins. ``ID[7:0]`` gives the trellis
-state count of the delivered block.
+state count of the delivered block, which is 8.
 
-Port budgets
-------------
+Port budgets and loads
+----------------------
 
-The block's constraints assume the following delays outside the block,
-counted from the mean clock arrival at the block's port registers. Minimum
-delays are 0, and every input is driven by a ``BUFx4_ASAP7_75t_R``.
+The functional constraints (constraints/parakeet_mlse.func.sdc) assume the
+delays below outside the block, counted from the mean clock arrival at the
+block's port registers. Minimum delays are 0, every input is driven by a
+``BUFx4_ASAP7_75t_R``, and the loads are those on the outputs of each
+group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 14 14 12
+   :widths: 16 40 14 16 14
 
    * - interface
      - ports
      - clock
      - outside delay
-     - load
+     - output load
    * - samples
      - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``
      - ``clk``
@@ -170,19 +206,132 @@ delays are 0, and every input is driven by a ``BUFx4_ASAP7_75t_R``.
      - ``ctrl_clk``
      - 1.1 ns
      - 5 fF
-   * - test, in scan shift
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - tester clock
-     - 2 ns
-     - 5 fF
+   * - scan ports, functional
+     - ``scan_in[20:0]``, ``scan_out[20:0]``
+     - ``clk``
+     - 500 ps
+     - 3 fF
+   * - scan ports, functional
+     - ``scan_in[21]``, ``scan_out[21]``
+     - ``ctrl_clk``
+     - 500 ps
+     - 3 fF
+
+``scan_en`` and ``test_mode`` are held at 0 in functional operation and are
+not timed. ``rst_n`` and ``ctrl_rst_n`` are bounded by one period of their
+clock (1.25 ns and 2.5 ns) from the pin, as described under Resets.
+
+In scan shift (constraints/parakeet_mlse.scan_shift.sdc) ``scan_en`` and
+``test_mode`` are held at 1, and every other input and output, functional
+or scan, has 2 ns outside the block against the tester's 10 ns clock, on
+``clk`` for the core ports and chains 0 to 20, and on ``ctrl_clk`` for the
+AXI4-Lite ports, ``ctrl_rst_n`` and chain 21. Every output is loaded with
+5 fF and every input is driven by a ``BUFx4_ASAP7_75t_R``. The reset pins
+are bounded by one tester period.
+
+Timing model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's Liberty views turn these budgets into constraints at its pins.
+The table compares them, port group by port group, with the flat timing of
+the block and its four slices against the same SDC. For inputs the
+Liberty figures are the setup constraint at SS and the hold constraint at
+FF, for outputs the clock-to-output delay at the SDC load, latest at SS
+and earliest at FF, each the worst over the group and measured from the
+clock pin. The flat figures are the worst setup slack at SS and hold slack
+at FF of the group's paths. The release run gives every figure of the
+table. The Liberty columns below are run A's (run B's views are
+identical), and a flat figure is filled only where run A's flat timing
+report names a path of that group as the worst of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 13 13 24
+
+   * - port group, run A
+     - Liberty, SS
+     - Liberty, FF
+     - flat setup, SS
+     - flat hold, FF
+     - insertion delay in the model, SS
+   * - samples, ``s_axis_tdata`` in
+     - setup -141 ps
+     - hold 219 ps
+     - release run
+     - -2.3 ps (``s_axis_tdata[1]``)
+     - ``clk`` 117 to 483 ps
+   * - handshakes in, ``s_axis_tvalid``, ``m_axis_tready``
+     - setup 94 ps
+     - hold 190 ps
+     - +35.8 ps (``m_axis_tready``)
+     - release run
+     - ``clk`` 117 to 483 ps
+   * - handshakes out, ``s_axis_tready``, ``m_axis_tvalid``
+     - delay 589 ps
+     - delay 325 ps
+     - release run
+     - release run
+     - ``clk`` 117 to 483 ps
+   * - decisions, ``m_axis_tdata`` out
+     - delay 637 ps
+     - delay 324 ps
+     - release run
+     - release run
+     - ``clk`` 117 to 483 ps
+   * - AXI4-Lite in
+     - setup 68 ps
+     - hold 198 ps
+     - release run
+     - release run
+     - ``ctrl_clk`` 439 to 452 ps
+   * - AXI4-Lite out
+     - delay 702 ps
+     - delay 323 ps
+     - release run
+     - release run
+     - ``ctrl_clk`` 439 to 452 ps
+   * - scan in, ``clk`` chains
+     - setup 10 ps
+     - hold 188 ps
+     - release run
+     - release run
+     - ``clk`` 117 to 483 ps
+   * - scan in, ``ctrl_clk`` chain
+     - setup -276 ps
+     - hold 202 ps
+     - release run
+     - +24.0 ps (``scan_in[19]``)
+     - ``ctrl_clk`` 439 to 452 ps
+   * - scan out, ``clk`` chains
+     - delay 783 ps
+     - delay 285 ps
+     - release run
+     - release run
+     - ``clk`` 117 to 483 ps
+   * - scan out, ``ctrl_clk`` chain
+     - delay 656 ps
+     - delay 371 ps
+     - release run
+     - release run
+     - ``ctrl_clk`` 439 to 452 ps
+
+The hold constraints at the input pins are large (188 to 219 ps at FF)
+because the port registers are clocked well after the clock pin. The chip
+must hold each input that long after the clock edge at the block's pin,
+which the budget's minimum delay of 0 from the registers' mean arrival
+expresses. Run A's flat hold miss of 2.3 ps at ``s_axis_tdata[1]`` is the
+open hold item of the top's sign-off.
 
 Pin order
 ---------
 
-All 258 pins sit on the south edge in the equalizer's order from west to
+All 262 pins sit on the south edge in the equalizer's order from west to
 east. The full order is kept in flow/parakeet_mlse.pins. The floorplan
 script reads that file, and the same file is handed to the equalizer's
-owner, so the layout and the hand-off cannot differ.
+owner, so the layout and the hand-off cannot differ. ``clk`` is placed
+under the middle of slice 2, and the pins listed before and after it are
+spread evenly to its west and east. The exact pin positions are those of
+the block's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -208,140 +357,310 @@ owner, so the layout and the hand-off cannot differ.
      - ``s_axil_*``
      - 112
    * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 42
+     - ``scan_en``, ``test_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
+     - 46
+
+The test group holds ``scan_en`` and ``test_mode``, then ``scan_in[0]`` to
+``scan_in[21]`` and then ``scan_out[0]`` to ``scan_out[21]``. The 22-chain
+layout adds four pins to it, ``scan_in[20]`` and ``scan_in[21]`` after
+``scan_in[19]`` and ``scan_out[20]`` and ``scan_out[21]`` at the east end
+of the edge, so every other group keeps its order. The pins east of
+``clk`` are spread over the same length, so their positions move slightly
+with the next run (planned).
 
 Power
 -----
 
 The block is fed from VDD and VSS bumps on a 50 um checkerboard over its
-whole area, landing on M9. The phase of the bump grid is fixed with the
-outline so that every slice instance has at least one whole pad of each
-rail over it, and the chip's bump map must keep that phase. The bump grid
-and its phase are described in :doc:`floorplan`.
+whole area, with 16 um pads landing on M9. The block's supply pins are its
+M9 straps, and the chip connects to its power only through these bumps.
+The phase of the bump grid is fixed with the outline, and the chip's bump
+map must keep it: columns at x = 20.964 um plus multiples of 50 um, rows at
+y = 33.612 um plus multiples of 50 um, measured from the block's
+south-west corner, and VDD where the column and row indices have an even
+sum. This puts 11 VDD and 10 VSS pads over the block (seven columns of
+three rows) and whole pads of each rail over every slice instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice instance
+     - whole VDD pads over it
+     - whole VSS pads over it
+   * - ``u_slice0``
+     - 2
+     - 2
+   * - ``u_slice1``
+     - 1
+     - 1
+   * - ``u_slice2``
+     - 1
+     - 1
+   * - ``u_slice3``
+     - 2
+     - 2
+
+The bottom row of pads lies over the strip. The power grid stage fails if
+any slice instance has no whole pad of a rail, and it writes the pads and
+the points under them to build/parakeet_mlse/bumps.csv and bumps.toml.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - layers
-     - use
-   * - M1 to M5
-     - signals, with the cell rails on M1 and M2 and straps on M5 over the
-       SRAM pins
+     - use over the block
+   * - M1
+     - cell rails (0.018 um on the 0.54 um rows) and cell pins
+   * - M2
+     - cell rails, and signals
+   * - M3, M4
+     - signals
+   * - M5
+     - signals, and straps crossing the SRAMs' M4 pins
    * - M6
      - straps of the slices and the strip, which are also the slices'
        supply pins
    * - M7
-     - top-level signals, which cross the slices only vertically, and
+     - the top's signals, which cross the slices only vertically, and
        sparse straps from M8 down to the M6 straps
    * - M8, M9
-     - the block's power mesh, with M9 under the bumps
+     - the block's power mesh (1.6 um straps, pairs every 10 um), with M9
+       under the bumps and carrying the block's supply pins
 
-The block uses every layer up to M9 over its area, so no chip-level signal
-may be routed across it.
-
-Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
-power. Static drop is proportional to current, so this is 2.4% at peak
-power, which is what the sign-off runs measure. The drops of the slice grid
-and the top grid add, and the limit is split between them as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - part
-     - at peak power
-     - at 1.25 times peak power
-   * - slice grid, fed where the top's M7 straps cross its M6 straps
-     - 0.5% (3.5 mV)
-     - 0.625% (4.4 mV)
-   * - top grid, from the bumps to the slice pins and the strip's cells
-     - 1.9% (13.3 mV)
-     - 2.375% (16.6 mV)
-   * - total
-     - 2.4% (16.8 mV)
-     - 3.0% (21 mV)
+The slices route signals on M2 to M5 and the top on M2 to M7. The block
+uses every layer up to M9 over its area, so no chip-level signal or supply
+may be routed across it. Only the layers above M9, with the bumps, are the
+chip's.
 
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. The block's
-power and its IR maps per rail, for the top and for each slice instance,
-come from the sign-off run.
+eleven macros) to the power that their Liberty views give. In run A the
+block draws 73.1 mW at TT on that workload, about 104 mA on each rail at
+0.7 V, of which 14.3 mW in each slice. The SRAM figures are estimates, so
+this figure is an estimate too.
 
-Scan and test
--------------
-
-Full scan uses 20 chains of ASAP7 SDFH scan flops, inserted after
-synthesis. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each
-chain stays in one clock domain.
+Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
+power. Static drop is proportional to current, so this is 2.4% at peak
+power, which is what the sign-off runs measure. The drops of the slice grid
+and the top grid add, and the limit is split between them as follows, with
+run A's figures (runs/2026-12-24-signoff.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 34 22 22 22
+
+   * - part
+     - limit at peak power
+     - limit at 1.25 times
+     - run A, worst rail at peak power
+   * - slice grid, fed where the top's M7 straps cross its M6 straps
+     - 0.5% (3.5 mV)
+     - 0.625% (4.4 mV)
+     - 0.41% (2.87 mV)
+   * - top grid, from the bumps to the slice pins and the strip's cells
+     - 1.9% (13.3 mV)
+     - 2.375% (16.6 mV)
+     - 1.41% (9.9 mV, VSS)
+   * - total at the worst slice instance
+     - 2.4% (16.8 mV)
+     - 3.0% (21 mV)
+     - 1.66% (11.6 mV, ``u_slice3``, VDD), 2.07% at 1.25 times
+
+Every figure is computed with ideal supplies at the bump pads, so the
+block's limit covers its own grid only. The drop in the package, the bumps
+and any chip-level distribution above them is the chip's, adds to the
+block's, and is not part of the 3%. At 1.25 times peak power the worst
+instance of run A stays 6.5 mV (0.93% of 0.7 V) inside the block's limit.
+That margin is a measured one and will change with the next run. The IR
+maps per rail, for the top and for each slice instance, come with the
+hand-off.
+
+Scan
+----
+
+Full scan uses 22 chains of ASAP7 SDFH scan flops, stitched after
+placement. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each
+chain stays in one clock domain, so no chain needs a lockup latch. The
+lengths of chains 16 to 21 are planned, and the release run gives the
+measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 28
 
    * - chains
      - clock
      - location
+     - flops per chain
    * - 4s to 4s+3
      - ``clk``
      - slice s (``u_slice0`` to ``u_slice3``, west to east)
-   * - 16 to 18
+     - 756 or 757 (run A)
+   * - 16 to 20
      - ``clk``
-     - top strip
-   * - 19
+     - top strip, the top's ``clk`` flops (3,597 in run A)
+     - about 720 (planned)
+   * - 21
      - ``ctrl_clk``
      - top strip
+     - 65 (planned, as in run A)
 
 In scan shift ``scan_en`` and ``test_mode`` are high and the tester's
 100 MHz clock drives both clock ports. ``scan_en`` is also the test enable
 of every clock gate, so gated registers shift as well. ``test_mode``
 bypasses the reset synchronizers, so the tester controls the internal
 resets from the reset pins. In functional operation both pins must be held
-low. The chain lengths and order come from scan insertion and are handed
-over with the netlist. Until scan insertion, ``scan_out`` is tied low.
+low. The longest chain is a slice chain of 757 flops, so a full load takes
+757 shift cycles, 7.6 us at 100 MHz (run A's top chains of 1,199 flops
+took 12 us). Each stage inverts, so a chain of N flops returns its input
+on ``scan_out`` N clocks later, inverted when N is odd. The chain order,
+with the inversion of every flop, comes with the netlist in the
+scan-chain file of each level.
 
-Memory BIST covers all eleven SRAMs and runs from the control port through
-``BIST_CONTROL`` and ``BIST_STATUS``.
+Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
+specifies, so the scan outputs are constant in functional operation. This
+is planned for the next run. In run A
+``scan_out[15:0]`` stayed unknown in functional operation, because each
+slice chain ends on a flop without a reset.
 
-Hand-off views
+Memory BIST
+-----------
+
+Memory BIST covers all eleven SRAMs and runs from the control port. Writing
+1 to ``BIST_CONTROL.START`` (0x010, bit 0) starts it, unless it is already
+running. The block first flushes its datapath: ``s_axis_tready`` falls, a
+decision beat already presented stays presented until it is accepted, and
+every block and decision behind it is discarded. All eleven SRAMs are then
+tested at once by March C-, which takes 10 N cycles for N rows, about
+2,560 ``clk`` cycles (3.2 us) for the 256-row SRAMs.
+
+``BIST_STATUS`` (0x014) gives ``BUSY`` in bit 0, ``DONE`` in bit 1 and one
+fail bit per SRAM in bits 26 to 16, as listed in :doc:`interface`. When
+BIST ends the datapath restarts as after a core reset, so the sample stream
+begins again with a head overlap. The taps, ``CONTROL`` and
+``OVERLAP_ERRORS`` keep their values, and the fail bits stay until the next
+start or core reset. Software should poll ``DONE`` and then check that the
+fail bits are zero. In run B (slice) and run A (top) BIST passed in the
+gate-level simulation of both levels' final netlists.
+
+Hand-off files
 --------------
 
-The hand-off views are built by make from a clean checkout, from the
-routed databases of the full sign-off run. None of them is committed. The
-make target that collects them is planned.
+The hand-off folder, build/handoff, is made by ``make handoff`` from the
+routed databases and the outputs of one ``make signoff`` run. None of its
+files is committed. The target copies the views of both levels, writes the
+block's constraints, abstracts and pin order from the routed databases, and
+records every file in a manifest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 30 14 56
 
-   * - view
-     - levels
-     - content
-   * - GDS
-     - block, with the four slices
-     - streamed from the routed database with the ASAP7 layer map
-   * - LEF
-     - block and slice
-     - abstracts of the routed layouts, with pins and obstructions
-   * - Liberty
-     - block and slice, at SS, TT and FF
-     - timing models, each written in a session with one corner. They
-       leave out the driver of the clock port, which the chip's timing
-       adds.
-   * - netlist
-     - block and slice
-     - final Verilog netlist, with scan
-   * - SPEF
-     - block and slice, per corner
-     - parasitics extracted from the final layout
-   * - SDC
-     - block, ``func`` and ``scan_shift``
-     - the block's constraints
-   * - IR maps
-     - per rail, top and each slice instance
-     - from the sign-off runs and the per-instance IR report
-   * - pin order
-     - block
-     - flow/parakeet_mlse.pins
+   * - file
+     - format
+     - content and use
+   * - ``gds/parakeet_mlse.gds``
+     - GDSII
+     - the block's layout, with the four slices and the kit's standard
+       cells as cells of their own. The three SRAM cells are empty, because
+       the ASAP7 kit has abstracts of them only.
+   * - ``gds/mlse_slice.gds``
+     - GDSII
+     - the slice's layout, the same cell as in the block
+   * - ``lef/parakeet_mlse.lef``
+     - LEF 5.8
+     - the block's abstract for chip placement and routing. The signal pins
+       are on M5 at the south edge and the supply pins are the M9 straps.
+       M1 to M9 are obstructed over the whole outline, so no chip signal
+       may cross the block, and the bumps land on the M9 supply pins.
+   * - ``lef/mlse_slice.lef``
+     - LEF 5.8
+     - the slice's abstract, as the block was routed on it. The signal pins
+       are on M5 at the south edge and the supply pins are the M6 straps.
+       M1 to M6 are obstructed over the slice's shapes, and the block
+       routes on M7 to M9 over it.
+   * - ``lib/parakeet_mlse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Liberty
+     - the block's timing models for chip timing, one per corner, each
+       written with that corner alone. They leave out the driver of the
+       clock ports, which the chip's timing adds.
+   * - ``lib/mlse_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Liberty
+     - the slice's timing models, on which the block was timed
+   * - ``netlist/parakeet_mlse.v``, ``netlist/mlse_slice.v``
+     - Verilog
+     - final netlists with scan, for LVS, gate-level simulation and timing
+       with the parasitics. They contain the tap and fill cells, and the
+       block's netlist instantiates ``mlse_slice``.
+   * - ``spef/parakeet_mlse_SS.spef``, ``_TT.spef``, ``_FF.spef``, and the
+       same for ``mlse_slice``
+     - SPEF
+     - parasitics extracted from the final layout of each level. The kit
+       has one set of extraction rules, so the three corners carry the
+       same values.
+   * - ``sdc/parakeet_mlse.func.sdc``, ``sdc/parakeet_mlse.scan_shift.sdc``
+     - SDC
+     - the block's constraints in each mode, resolved on the routed
+       database, for timing the block with its netlist and parasitics. The
+       port delays refer to the clock pin of the register nearest the mean
+       clock arrival at the slow and the fast corner
+       (``-reference_pin``). Times are in ps and loads in fF.
+   * - ``ir/mlse_slice_VDD.png``, ``ir/mlse_slice_VSS.png``
+     - PNG
+     - static IR drop of the slice's own grid per rail, which is the same
+       for every slice instance
+   * - ``ir/parakeet_mlse_VDD.png``, ``ir/parakeet_mlse_VSS.png``
+     - PNG
+     - static IR drop of the top grid per rail, with the bumps, the four
+       slice instances and the strip. Both kinds of map are drawn at peak
+       power.
+   * - ``ir/ir_instances.csv``
+     - CSV
+     - for each rail and each slice instance and the strip, the drop of
+       the top grid, of the slice grid and their sum, scaled to 1.25 times
+       peak power and compared with the limit given under Power
+   * - ``pin_order.tsv``
+     - TSV
+     - the block's pins from west to east for the equalizer's owner, with
+       direction, layer, the x of the pin's centre from the block's west
+       edge in um, and interface group (samples, handshakes, decisions,
+       clocks and resets, control, test). Every pin is on the south edge.
+   * - ``MANIFEST.tsv``
+     - TSV
+     - every other file with its size, SHA-256 and the file or script that
+       it was made from
+   * - ``logs/``
+     - text
+     - the log of each hand-off step and their summary
+
+The lines of ``MANIFEST.tsv`` that start with ``#`` give the commit of the
+checkout, with the paths in which the working tree differs from it, the
+time of each level's routed database and its sign-off verdict, and the
+result of each step.
+
+The target runs all its steps and then fails if any of them failed. The
+files of the steps that passed are still written, so the folder shows every
+gap at once. A step fails when:
+
+- a routed view or a source file differs from the one that the sign-off
+  command read, or ``make signoff`` left no summary
+- a file is missing
+- an abstract does not match its routed database
+- reading the constraints gives a warning, other than the one for the
+  ``ctrl_clk`` port, whose clock the chip divides
+- the IR maps are older than the block's routed database
+- the routed pin order differs from flow/parakeet_mlse.pins in order, or
+  by a missing or an extra pin
+
+``make handoff-bad``, which ``make handoff`` runs first, shows that the pin
+order comparison fails on a pins file with two pins swapped and that the
+abstract check fails on a slice abstract without its M6 obstruction.
+
+So far the target has been run only on the routed databases of an earlier
+revision with 20 scan chains. It failed there, as it must, on the pin
+order (``scan_in[21:20]`` and ``scan_out[21:20]`` missing), on the
+constraints, which name those ports, on the run check, because the
+checkout has changed since that sign-off run, and on the IR outputs, which
+that run did not produce for the top.

@@ -340,9 +340,200 @@ Clock gating and scan
 Each slice's trellis and traceback, the sample and decision buffers, the LMS,
 the BIST engines and the register file are clocked through the
 ``clock_gate`` wrapper, whose test enable is ``scan_en``. Full scan uses
-20 chains: chains 4s to 4s+3 in slice s, chains 16 to 18 in the top's
-``clk`` domain and chain 19 in its ``ctrl_clk`` domain. Until scan insertion
+22 chains: chains 4s to 4s+3 in slice s, chains 16 to 20 in the top's
+``clk`` domain and chain 21 in its ``ctrl_clk`` domain. Until scan insertion
 the scan outputs are tied low.
+
+Size
+----
+
+The requirements estimate the block at about 109,000 placed cells, 24,000
+in each slice and 13,000 of the top's own. The trellis state count
+(``STATES`` of ``mlse_slice``, 16 or 8) is the one setting that moves the
+size, and it was fixed after the first synthesis at the value whose block
+total came nearest the estimate: 167,477 synthesized cells at 16 states and
+144,107 at 8 (runs/cell_counts.rst, commit 4d5a21d). ``STATES`` is
+therefore 8, and it is never overridden at the instance.
+
+The planned size is therefore corrected to the measured one, about
+146,000 placed cells at 8 states, because 8 states is the setting that
+comes nearest the estimate and nothing is added to or removed from the
+design to approach it. That is about 29,200 placed cells in each slice and
+about 29,600 in the top (146,327 in all in run A of
+runs/2026-12-24-signoff.rst, with 29,193 per slice and 29,555 in the top).
+The top's placed count includes the hold buffers of its routed layout,
+which closure is expected to reduce.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The table gives the synthesized standard cells and flops of every unit at
+both levels at 8 states, from ``make unit-counts`` (runs/cell_counts.rst).
+Each unit counts the clock gates, synchronizers, BIST engines and SRAM
+wrappers that it holds, and no SRAM or slice is counted. The units that
+occur more than once give the sum of their instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - instances
+     - cells
+     - flops
+   * - ``mlse_slice``
+     - ``branch_metric``
+     - 1
+     - 21,201
+     - 2,137
+   * - ``mlse_slice``
+     - ``acs``
+     - 1
+     - 7,316
+     - 128
+   * - ``mlse_slice``
+     - ``reversal_buffer``
+     - 1
+     - 3,547
+     - 511
+   * - ``mlse_slice``
+     - ``traceback``
+     - 1
+     - 676
+     - 137
+   * - ``mlse_slice``
+     - ``slice_bist``
+     - 1
+     - 514
+     - 47
+   * - ``mlse_slice``
+     - ``survivor``
+     - 1
+     - 243
+     - 1
+   * - ``mlse_slice``
+     - ``slice_ingress``
+     - 1
+     - 149
+     - 48
+   * - ``mlse_slice``
+     - ``slice_ctrl``
+     - 1
+     - 97
+     - 21
+   * - ``mlse_slice``
+     - ``mlse_slice`` itself
+     - 1
+     - 5
+     - 0
+   * - ``mlse_slice``
+     - total
+     -
+     - 33,748
+     - 3,030
+   * - ``parakeet_mlse``
+     - ``packer``
+     - 4
+     - 6,172
+     - 975
+   * - ``parakeet_mlse``
+     - ``feeder``
+     - 4
+     - 5,635
+     - 944
+   * - ``parakeet_mlse``
+     - ``lms``
+     - 1
+     - 3,759
+     - 281
+   * - ``parakeet_mlse``
+     - ``tap_history``
+     - 1
+     - 3,505
+     - 598
+   * - ``parakeet_mlse``
+     - ``decision_buffer``
+     - 1
+     - 1,679
+     - 243
+   * - ``parakeet_mlse``
+     - ``sample_buffer``
+     - 1
+     - 1,520
+     - 166
+   * - ``parakeet_mlse``
+     - ``splicer``
+     - 1
+     - 1,286
+     - 141
+   * - ``parakeet_mlse``
+     - ``top_bist``
+     - 1
+     - 1,022
+     - 81
+   * - ``parakeet_mlse``
+     - ``axis_ingress``
+     - 1
+     - 467
+     - 86
+   * - ``parakeet_mlse``
+     - ``csr``
+     - 1
+     - 428
+     - 81
+   * - ``parakeet_mlse``
+     - ``register_file``
+     - 1
+     - 386
+     - 39
+   * - ``parakeet_mlse``
+     - ``dealer``
+     - 1
+     - 238
+     - 41
+   * - ``parakeet_mlse``
+     - ``reset_sync``
+     - 2
+     - 28
+     - 10
+   * - ``parakeet_mlse``
+     - ``parakeet_mlse`` itself, with the BIST clock gate
+     - 1
+     - 10
+     - 0
+   * - ``parakeet_mlse``
+     - total
+     -
+     - 26,135
+     - 3,686
+
+These counts come from a synthesis that keeps every module, so no logic is
+shared or simplified across a module boundary. They are 13.2% above the
+flat synthesis of the same RTL for the slice (33,748 against 29,816 cells)
+and 5.6% above it for the top (26,135 against 24,748), and the block
+total of 161,127 is 11.9% above the flat 144,012. The flops differ by 5 in
+the slice and 24 in the top. The difference is mostly combinational, and
+the flat figures are the ones that the flow builds. The flat top has 95
+cells fewer than the 24,843 of commit 4d5a21d, so the block's flat total
+is now 144,012 against the 144,107 above.
+
+Four units are well over what their function needs:
+
+- ``branch_metric`` forms, squares and registers all 64 branch metrics
+  every cycle at 8 states as at 16, because each survivor's history bit
+  selects between pairs of them, and with its 1,728 flops of level,
+  distance and metric registers it alone comes to 88% of the slice's
+  estimate.
+- ``reversal_buffer`` keeps its 240 decisions in flops, so 480 bits of
+  storage take 3,547 cells with their write enables and 240-way read
+  select.
+- ``tap_history`` is synthesized with 16 slots of 36 flops where the tap
+  history needs 12, so 144 of its 598 flops hold slots that are never
+  used.
+- ``feeder`` holds a third 64-bit row in each of its four instances, a
+  copy of the row that it is sending beside its two prefetch rows. The
+  feeders and the four ``packer`` instances, each with two row registers
+  and its head, tail and LMS stores, make up 45% of the top.
 
 RTL freeze
 ----------

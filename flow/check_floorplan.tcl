@@ -301,8 +301,9 @@ if {$stage eq "final"} {
     verdict signal-wires [expr {$wire_level > 0 && $wire_level <= [[$tech findLayer $signal_top] getRoutingLevel]}] \
         "signal wires up to M$wire_level"
 
-    # scan chains as written by the stitching stage: each flop's SI on the previous QN, the last QN on
-    # scan_out through its buffer, every flop of a chain on the chain's clock, and each length in bounds
+    # scan chains as written by the clock tree stage: each flop's SI on the previous QN, the last QN and
+    # scan_en into the gate that drives scan_out, every flop of a chain on the chain's clock, and each
+    # length in bounds
     set file [open $scan_chain_file]
     set chain_lines [split [read $file] "\n"]
     close $file
@@ -346,15 +347,17 @@ if {$stage eq "final"} {
             set previous [[$inst findITerm QN] getNet]
             dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1
         }
-        set port_net [[$block findBTerm $output] getNet]
-        set driver ""
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+        set gate [driver_of [through_buffers [[$block findBTerm $output] getNet]]]
+        if {$gate eq "" || ![string match [lindex $scan_out_gate 0] [[$gate getMaster] getName]]} {
+            lappend faults "$output is not driven by its gate"
+        } else {
+            if {[through_buffers [[$gate findITerm [lindex $scan_out_gate 1]] getNet]] ne $previous} {
+                lappend faults "$output is not driven from the last flop"
             }
-        }
-        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [through_buffers [[$driver findITerm A] getNet]] ne $previous} {
-            lappend faults "$output is not driven from the last flop"
+            set enable [through_buffers [[$gate findITerm [lindex $scan_out_gate 2]] getNet]]
+            if {[llength [$enable getBTerms]] != 1 || [[lindex [$enable getBTerms] 0] getName] ne "scan_en"} {
+                lappend faults "$output is not gated by scan_en"
+            }
         }
         set clock [dict get $scan_chains $chain]
         if {[dict keys $clocks] ne [list $clock]} {

@@ -80,8 +80,9 @@ foreach entry $memory_clocks {
         error "no register leaf under [$net getName] for [$memory getName]"
     }
 
-    # the memory gets a twin of the leaf's buffer beside it, so that the wire to the memory does not slow
-    # the clock at the leaf's registers
+    # The memory gets a twin of the leaf's buffer, fed from the leaf's input net and placed at the memory's
+    # clock pin. Beside the leaf's buffer, the twin drove the whole wire to the pin, which saw about 90 ps
+    # of slew where the registers see 45.
     foreach iterm [$best getITerms] {
         if {[$iterm isOutputSignal]} {
             set leaf_buffer [$iterm getInst]
@@ -89,7 +90,7 @@ foreach entry $memory_clocks {
     }
     set index [lsearch -exact $memory_clocks $entry]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer_$index]
-    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
     set memory_net [odb::dbNet_create $block memory_clock_$index]
     $memory_net setSigType CLOCK
@@ -278,8 +279,369 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# clock latency of every register at the slow corner, in ps, by clock and flat pin name
+proc register_latencies {} {
+    set result {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set result $clock [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners SS]]
+        }
+    }
+    return $result
+}
+
+proc clock_means {latencies} {
+    set means {}
+    dict for {clock pins} $latencies {
+        set times [dict values $pins]
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+# the clock pins of the registers behind each group's input ports and ahead of its output ports
+proc port_register_pins {patterns} {
+    global block
+    set pins {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set found [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set found [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $found {
+            set name [string map {\\ {}} [get_full_name $pin]]
+            set inst_name [file dirname $name]
+            set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+                dict set pins $inst_name/CLK 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+set port_registers {}
+foreach {group patterns} $port_groups {
+    dict set port_registers $group [port_register_pins $patterns]
+}
+
+# each port group's mean register latency against the mean of its clock's registers
+proc port_group_arrivals {} {
+    global port_registers
+    set latencies [register_latencies]
+    set means [clock_means $latencies]
+    set lines {}
+    dict for {group pins} $port_registers {
+        foreach clock [dict keys $latencies] {
+            set times {}
+            foreach pin $pins {
+                if {[dict exists $latencies $clock $pin]} {
+                    lappend times [dict get $latencies $clock $pin]
+                }
+            }
+            if {[llength $times] == 0} {
+                continue
+            }
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            lappend lines [format "%-10s %-8s %4d registers  mean %+6.1f ps, from %+6.1f to %+6.1f ps against the %s mean" \
+                $group $clock [llength $times] [expr {$mean - [dict get $means $clock]}] \
+                [expr {[tcl::mathfunc::min {*}$times] - [dict get $means $clock]}] \
+                [expr {[tcl::mathfunc::max {*}$times] - [dict get $means $clock]}] $clock]
+        }
+    }
+    return $lines
+}
+
+proc register_spread {} {
+    set lines {}
+    dict for {clock pins} [register_latencies] {
+        set times [dict values $pins]
+        lappend lines [format "%-8s %4d registers  spread %.1f ps (%.1f to %.1f ps)" $clock [llength $times] \
+            [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    return $lines
+}
+
+set arrivals_before [port_group_arrivals]
+set spread_before [register_spread]
+
+# The builder balances whole subtrees, and leaves far from the root still end up to 35 ps after the mean,
+# which costs hold buffers between neighbouring registers and puts port registers after the mean that the
+# port budgets count from. A leaf that drives registers alone and whose registers' mean is more than the
+# tolerance after its clock's mean is fed from one level further up. The longer wire to the upper net can
+# cost more than the buffer saves, so a move is kept only where the leaf gains, and a round is undone
+# whole if it widens the spread of its clock. Leaves are never delayed: a delay ahead of a shared driver
+# would move every leaf below it.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc registers_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ([[$iterm getMTerm] getName] ne "CLK" ||
+            ![string match SDFH* [[[$iterm getInst] getMaster] getName]])} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# mean offset of each leaf's registers from their clock's mean, and each clock's spread
+proc leaf_offsets {} {
+    global block
+    set latencies [register_latencies]
+    set means [clock_means $latencies]
+    set offsets {}
+    set spreads {}
+    dict for {clock pins} $latencies {
+        set times [dict values $pins]
+        dict set spreads $clock [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        dict for {pin time} $pins {
+            set inst [$block findInst [regsub -all {([][])} [file dirname $pin] {\\\1}]]
+            if {$inst ne "NULL"} {
+                dict lappend offsets [[[$inst findITerm CLK] getNet] getName] [expr {$time - [dict get $means $clock]}]
+            }
+        }
+    }
+    set leaves {}
+    dict for {name values} $offsets {
+        dict set leaves $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return [list $leaves $spreads]
+}
+
+set blocked {}
+set leaf_changes 0
+for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
+    lassign [leaf_offsets] leaves spreads
+    set moves {}
+    dict for {name offset} $leaves {
+        if {$offset <= $clock_leaf_tolerance || [dict exists $blocked $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![registers_only $net]} {
+            continue
+        }
+        set input [$driver findITerm A]
+        set parent_net [$input getNet]
+        set parent [driver_of $parent_net]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+            continue
+        }
+
+        # the net moved onto must come from a tree buffer with room for one more load, never from a clock
+        # gate, whose small output stage would then drive several leaves
+        set grandparent_net [[$parent findITerm A] getNet]
+        set grandparent [driver_of $grandparent_net]
+        if {$grandparent eq "" || ![string match BUF* [[$grandparent getMaster] getName]] ||
+            [llength [$grandparent_net getITerms]] > $clock_leaf_fanout} {
+            continue
+        }
+        $input disconnect
+        $input connect $grandparent_net
+        lappend moves [list $name $input $parent_net $offset]
+    }
+    if {[llength $moves] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    lassign [leaf_offsets] moved_leaves
+    set kept {}
+    foreach move $moves {
+        lassign $move name input parent_net offset
+        if {[dict get $moved_leaves $name] > $offset - 2.0} {
+            $input disconnect
+            $input connect $parent_net
+            dict set blocked $name 1
+        } else {
+            lappend kept $move
+        }
+    }
+    estimate_parasitics -placement
+    lassign [leaf_offsets] moved_leaves moved_spreads
+    set wider 0
+    dict for {clock spread} $moved_spreads {
+        if {$spread > [dict get $spreads $clock] + 0.5} {
+            set wider 1
+        }
+    }
+    if {$wider} {
+        foreach move $kept {
+            lassign $move name input parent_net offset
+            $input disconnect
+            $input connect $parent_net
+        }
+        estimate_parasitics -placement
+        puts "leaf balancing round $round: undone, it widened the spread"
+        break
+    }
+    incr leaf_changes [llength $kept]
+    puts "leaf balancing round $round: [llength $kept] of [llength $moves] leaves moved up"
+    if {[llength $kept] == 0} {
+        break
+    }
+}
+
+# buffers of the tree that lost every load
+foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1 &&
+            [$output getSigType] eq "CLOCK"} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set arrivals_after [port_group_arrivals]
+set spread_after [register_spread]
+
+# Scan chains were stitched by place before the tree. They are stitched again by clock leaf, so that
+# neighbours on a chain mostly share a leaf and need no hold buffers: the leaves of each clock are walked in
+# strips across the longer side of their spread, each leaf's flops by nearest neighbour, and the walk is
+# cut into the clock's chains at equal lengths.
+set file [open $scan_chain_file]
+set old_chains {}
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\d+) (\d+) (\S+) ([01])$} $line -> chain position name parity]} {
+        dict lappend old_chains $chain [$block findInst [regsub -all {([][])} $name {\\\1}]]
+    }
+}
+close $file
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set new_chains {}
+foreach clock [lsort -unique [dict values $scan_chains]] {
+    set ports {}
+    foreach {port chain_clock} $scan_chains {
+        if {$chain_clock eq $clock} {
+            lappend ports $port
+        }
+    }
+    set by_leaf {}
+    set all_x {}
+    set all_y {}
+    foreach port $ports {
+        foreach inst [dict get $old_chains $port] {
+            lassign [location_of $inst] x y
+            lappend all_x $x
+            lappend all_y $y
+            dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+        }
+    }
+    set wide [expr {[tcl::mathfunc::max {*}$all_x] - [tcl::mathfunc::min {*}$all_x] >=
+        [tcl::mathfunc::max {*}$all_y] - [tcl::mathfunc::min {*}$all_y]}]
+    set along_start [expr {$wide ? [tcl::mathfunc::min {*}$all_x] : [tcl::mathfunc::min {*}$all_y]}]
+    set keyed {}
+    dict for {leaf members} $by_leaf {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+        set along [expr {$wide ? $x : $y}]
+        set across [expr {$wide ? $y : $x}]
+        set strip [expr {int(($along - $along_start) / $scan_leaf_strip)}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$across : $across}] $along $leaf]
+    }
+    set keyed [lsort -real -index 2 $keyed]
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+
+    set walk {}
+    set here [list $along_start 0.0]
+    if {!$wide} {
+        set here [list 0.0 $along_start]
+    }
+    foreach entry $keyed {
+        set left [dict get $by_leaf [lindex $entry 3]]
+        while {[llength $left]} {
+            set best 0
+            set best_distance inf
+            for {set i 0} {$i < [llength $left]} {incr i} {
+                lassign [lindex $left $i] inst x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            lassign [lindex $left $best] inst x y
+            lappend walk $inst
+            set here [list $x $y]
+            set left [lreplace $left $best $best]
+        }
+    }
+
+    set count [llength $walk]
+    set chain_count [llength $ports]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set order [lrange $walk [expr {$index * $count / $chain_count}] [expr {($index + 1) * $count / $chain_count - 1}]]
+        if {[ends_on_synchronizer $order]} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+        if {[ends_on_synchronizer $order]} {
+            error "chain [lindex $ports $index] ends on a synchronizer's first stage"
+        }
+        dict set new_chains [lindex $ports $index] $order
+    }
+}
+
+# stitching again, from each chain's scan_in net to its scan_out gate
+set heads {}
+dict for {chain order} $old_chains {
+    dict set heads $chain [[[lindex $order 0] findITerm SI] getNet]
+}
+dict for {chain order} $new_chains {
+    set previous [dict get $heads $chain]
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set gate_input [[$block findInst scan_out_gate_$chain] findITerm [lindex $scan_out_gate 1]]
+    $gate_input disconnect
+    $gate_input connect $previous
+}
+
+# buffers that the placement's repair put on the old shift paths and that lost every load
+for {set removed 1} {$removed} {} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [$output getSigType] ne "CLOCK" && [llength [$output getBTerms]] == 0 &&
+                [llength [$output getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+            }
+        }
+    }
+}
+write_scan_chains $new_chains
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -setup -repair_tns 100
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -322,6 +684,15 @@ dict for {key times} $arrivals {
         {*}$key [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
         [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
 }
+
+# register spread and the port groups' registers against their clock's mean, before and after the leaves
+# were balanced
+puts $report ""
+puts $report "before leaf balancing"
+puts $report [join [concat $spread_before $arrivals_before] "\n"]
+puts $report "after leaf balancing ($leaf_changes moves up)"
+puts $report [join [concat $spread_after $arrivals_after] "\n"]
+puts $report "hold buffers: $hold_buffers"
 
 # clock arrival at each slice's pin, to which the slice's own tree adds its insertion delay
 foreach slice [instances_of mlse_slice] {

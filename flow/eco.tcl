@@ -24,43 +24,162 @@ set_propagated_clock [all_clocks]
 proc worst_slack_at {corner delay} {
     return [sta::time_sta_ui [[lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]]
 }
-set before [list [worst_slack_at SS max] [worst_slack_at FF min]]
-puts [format "routed: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
+set before [list [worst_slack_at SS max] [worst_slack_at FF min] [sta::max_slew_violation_count]]
+puts [format "routed: setup SS %.1f ps, hold FF %.1f ps, %d slew misses" {*}$before]
 
-# repair on the extracted wires where the routed design misses setup, hold or slew. The router
-# here does not reroute around wires that it finds, so every signal wire is taken up after the repair and
-# the whole design is routed again along its guides, which the incremental global route has renewed for
-# the nets that the repair changed.
-set slew_misses [sta::max_slew_violation_count]
-set repaired 0
-if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || $slew_misses > 0} {
-    puts "eco: $slew_misses slew misses"
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $routing_hold_margin
-    detailed_placement
-    check_placement
-    global_route -end_incremental
+# master, place and nets of every instance, to find what the repair changed
+proc instance_states {} {
+    global block
+    set states {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
 
+# wires of the named nets are taken up, so that the router lays them anew along their new guides
+proc take_up {names} {
+    global block
     set taken 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr taken
         }
     }
-    puts "eco: wires of $taken nets taken up"
+    return $taken
+}
+
+# Repair on the extracted wires where the routed design misses setup, hold or slew. Only the nets of new,
+# resized, moved or reconnected cells are routed again, and every other wire stays as sign-off will see it. Unchanged cells are locked while the new ones are legalized, since
+# a cell that moved under a kept wire would leave that wire on its old pin.
+set repaired 0
+if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} {
+    set states [instance_states]
+    global_route -start_incremental
+    repair_design {*}$repair_design_args
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set after [instance_states]
+    set touched {}
+    set changed 0
+    dict for {name state} $after {
+        if {![dict exists $states $name] || [dict get $states $name] ne $state} {
+            incr changed
+            foreach {pin net} [lindex $state 3] {
+                dict set touched $net 1
+            }
+            if {[dict exists $states $name]} {
+                foreach {pin net} [lindex [dict get $states $name] 3] {
+                    dict set touched $net 1
+                }
+            }
+        }
+    }
+    dict for {name state} $states {
+        if {![dict exists $after $name]} {
+            incr changed
+            foreach {pin net} [lindex $state 3] {
+                dict set touched $net 1
+            }
+        }
+    }
+    puts "eco: $changed cells new, changed or removed, wires of [take_up [dict keys $touched]] of their\
+        [dict size $touched] nets taken up"
+    global_route -end_incremental
+
+    # Every net keeps the guides of its global route in the database, and the router lays a route along the
+    # guides of every net that has them, over any wire that the net already has. The nets that keep their
+    # wires lose their guides before routing, so that only the touched nets are routed. The guides are kept
+    # aside for a net that the router then stops on.
+    set kept_guides {}
+    foreach net [$block getNets] {
+        if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set saved {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] \
+                [$box yMax] [$guide isCongested]]
+            odb::dbGuide_destroy $guide
+        }
+        if {[llength $saved]} {
+            dict set kept_guides [$net getName] $saved
+        }
+    }
+    puts "eco: guides of [dict size $kept_guides] nets with kept wires set aside"
+
+    # A kept net whose pin the router can no longer reach stops it (DRT-1231). Its wires are taken up
+    # too, and the routing is run again.
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 \
-        -save_guide_updates -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/5_3_eco_drc.rpt \
+                -drc_report_iter_step 5 -save_guide_updates -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set blocked {}
+        foreach line [split $route_log "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" &&
+                    [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+                    lappend blocked [[[$inst findITerm $pin_name] getNet] getName]
+                }
+            }
+        }
+        if {$attempt == 3 || [llength $blocked] == 0} {
+            error "eco routing failed: $message"
+        }
+        foreach name $blocked {
+            if {[dict exists $kept_guides $name]} {
+                foreach guide [dict get $kept_guides $name] {
+                    lassign $guide layer via_layer x_min y_min x_max y_max congested
+                    odb::dbGuide_create [$block findNet $name] $layer $via_layer \
+                        [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
+                }
+                dict unset kept_guides $name
+            }
+        }
+        puts "eco: router stopped on [llength $blocked] kept nets, wires of [take_up $blocked] taken up"
+    }
     set violations [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"] "violation type:*"]]
     puts "router violations after the eco: $violations"
     write_db $eco_db
     set repaired 1
 
     extract $build/5_3_eco_after.spef
-    puts [format "after the eco: setup SS %.1f ps, hold FF %.1f ps" [worst_slack_at SS max] [worst_slack_at FF min]]
+    puts [format "after the eco: setup SS %.1f ps, hold FF %.1f ps, %d slew misses" [worst_slack_at SS max] \
+        [worst_slack_at FF min] [sta::max_slew_violation_count]]
 }
 
 # extraction drops the router's patches from the database in memory, so the checkpoint is written before
@@ -71,9 +190,19 @@ if {!$repaired} {
 
 set report [open $build/5_3_eco.rpt w]
 puts $report "$level after the eco, extracted, scan_en and test_mode free"
-puts $report [format "before: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
-puts $report [format "after:  setup SS %.1f ps, hold FF %.1f ps" [worst_slack_at SS max] [worst_slack_at FF min]]
+puts $report [format "before: setup SS %.1f ps, hold FF %.1f ps, %d slew misses" {*}$before]
+puts $report [format "after:  setup SS %.1f ps, hold FF %.1f ps, %d slew misses" [worst_slack_at SS max] \
+    [worst_slack_at FF min] [sta::max_slew_violation_count]]
+
+# clock slew at the memories, against the 60 ps that the registers are held to at TT
+foreach macro $macros {
+    foreach memory [instances_of $macro] {
+        puts $report [format "%s clock slew at SS %.1f ps" [$memory getName] \
+            [get_property [sta::find_pin [$memory getName]/clk] slew_max]]
+    }
+}
 close $report
 utl::redirectFileAppendBegin $build/5_3_eco.rpt
 report_checks -scenes FF -path_delay min -group_path_count 3 -format full -digits 1
+report_check_types -max_slew -violators
 utl::redirectFileEnd

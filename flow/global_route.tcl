@@ -27,9 +27,9 @@ set before [list [worst_slack_at SS max] [worst_slack_at FF min]]
 puts [format "at global route: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
 
 # repair on the routed estimate, with room for what detailed routing costs hold
-if {[lindex $before 0] < 0 || [lindex $before 1] < $routing_hold_margin} {
+if {[lindex $before 0] < 0 || [lindex $before 1] < $routing_hold_margin || [sta::max_slew_violation_count] > 0} {
     global_route -start_incremental
-    repair_design
+    repair_design {*}$repair_design_args
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $routing_hold_margin
     detailed_placement

@@ -10,15 +10,15 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $global_place_db
 
-# the top's inputs meet logic right behind the pins, so each gets a buffer there. The slice's inputs go
+# the top's ports meet logic right behind the pins, so each gets a buffer there. The slice's ports go
 # straight to its port registers.
 if {$level eq "parakeet_mlse"} {
-    buffer_ports -inputs
+    buffer_ports -inputs -outputs
 }
 
 # repair at placement, against ideal clocks
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -40,11 +40,6 @@ dict for {clock members} $flops {
     puts "scan flops on $clock: [llength $members]"
 }
 
-# a synchronizer's first stage may not end a chain, since its output would then leave the block
-proc ends_on_synchronizer {order} {
-    return [string match *u_sync.capture* [[lindex $order end] getName]]
-}
-
 # the flops of each clock are shared among its chains in bands of equal flop count across the longer side
 # of their spread, the first chain in the south or west. The scan ports sit on the south edge, so a tall
 # band is walked from west to east in strips that alternate upwards and downwards, and a wide band from
@@ -102,6 +97,36 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     }
 }
 
+# the first buffer behind the tie cell that the RTL drives a scan output from
+proc through_buffers_to_tie {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            error "scan output net [$net getName] is not driven by a buffer"
+        }
+        set input [[$driver findITerm A] getNet]
+        set source ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [[$iterm getInst] getMaster]
+            }
+        }
+        if {$source ne "" && [string match TIELO* [$source getName]]} {
+            return $driver
+        }
+        set net $input
+    }
+}
+
+# scan_en as the flops see it, behind the port's buffer at the top
+set scan_enable [[[lindex [dict get $chains [lindex [dict keys $chains] 0]] 0] findITerm SE] getNet]
+set scan_out_gate_master [[ord::get_db] findMaster [lindex $scan_out_gate 0]]
+
 # stitching. SI of each flop moves from its own QN to the previous flop's QN, so every stage inverts.
 set tie_nets {}
 dict for {chain order} $chains {
@@ -113,21 +138,20 @@ dict for {chain order} $chains {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # the RTL drives scan_out through a buffer from a tie cell; the buffer now takes the last flop's QN
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        error "scan_out\[$chain\] is not driven by a buffer"
-    }
+    # The RTL drives scan_out from a tie cell through buffers. The buffer next to the tie now takes an AND
+    # of the last QN and scan_en, so that scan_out is low in functional operation whatever the chain holds.
+    set driver [through_buffers_to_tie [[$block findBTerm "scan_out\[$chain\]"] getNet]]
     set buffer_input [$driver findITerm A]
     lappend tie_nets [$buffer_input getNet]
     $buffer_input disconnect
-    $buffer_input connect $previous
+    set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+    $gate setLocation {*}[$driver getLocation]
+    $gate setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block scan_out_gate_$chain]
+    [$gate findITerm [lindex $scan_out_gate 1]] connect $previous
+    [$gate findITerm [lindex $scan_out_gate 2]] connect $scan_enable
+    [$gate findITerm [lindex $scan_out_gate 3]] connect $gate_net
+    $buffer_input connect $gate_net
 }
 
 # tie cells left without a load
@@ -150,32 +174,7 @@ foreach net [lsort -unique $tie_nets] {
     }
 }
 
-# chain order for the flush simulation
-set file [open $scan_chain_file w]
-puts $file "# chain position flop inversions, flop names as in the netlist without the escape"
-puts $file "# SI takes the previous QN, so the flop at position p holds scan_in inverted p times, and scan_out"
-puts $file "# (the last flop's QN through a buffer) gives scan_in after N clocks inverted N times for a chain of N."
-dict for {chain order} $chains {
-    puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
-    set position 0
-    foreach inst $order {
-        puts $file "$chain $position [string map {\\ {}} [$inst getName]] [expr {$position % 2}]"
-        incr position
-    }
-}
-close $file
-
-set lengths [lmap order [dict values $chains] { llength $order }]
-set wire 0.0
-foreach order [dict values $chains] {
-    for {set i 1} {$i < [llength $order]} {incr i} {
-        set a [[lindex $order [expr {$i - 1}]] getLocation]
-        set b [[lindex $order $i] getLocation]
-        set wire [expr {$wire + [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]}]
-    }
-}
-puts [format "scan chains: %d flops in %d chains of %s, %.0f um between flops" $flop_count \
-    [dict size $chains] [join $lengths /] $wire]
+write_scan_chains $chains
 
 # the chains are timed with scan_en free, so that the shift paths and the scan_en tree get repaired too
 read_sdc $sdc

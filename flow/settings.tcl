@@ -33,6 +33,7 @@ set synth_dont_use [concat $dont_use {SDF* ICG*}]
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+set scan_out_gate {AND2x2_ASAP7_75t_L A B Y}
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # levels
@@ -50,6 +51,9 @@ switch $level {
         set clock_tree_args {}
         set clock_wire_max {}
         set routing_hold_margin 10
+        set eco_hold_margin 5
+        set repair_design_args {}
+        set port_groups {samples smp_* taps tap_* decisions dec_* bist bist_*}
     }
     parakeet_mlse {
         set macros $top_macros
@@ -58,13 +62,25 @@ switch $level {
         set signal_layers {M2 M7}
         set clock_layers {M4 M7}
         set supply_layer M9
-        set scan_chains {16 clk 17 clk 18 clk 19 ctrl_clk}
+        set scan_chains {16 clk 17 clk 18 clk 19 clk 20 clk 21 ctrl_clk}
         # the slices' clock pins stand 86 um apart, so each gets a macro cluster of its own, and the long
         # wires of the macro tree along the strip get buffers
         set clock_tree_args {-macro_clustering_max_diameter 40}
         set clock_wire_max 60
-        # detailed routing cost the first pass up to 17 ps of hold against the global route's estimate
-        set routing_hold_margin 25
+        # Detailed routing cost the first pass up to 17 ps of hold against the global route's estimate, on a
+        # few paths. The eco repairs those on the extracted wires, so the margin here covers the usual loss.
+        set routing_hold_margin 10
+        # the eco reroutes only the nets that it changed, which moved hold by under a ps in its trial
+        set eco_hold_margin 5
+        # The tap buses cross three slices from the LMS on a single buffer, and some select nets drive 40
+        # loads; both read under the slew limit on the placement estimate and over it once routed.
+        set repair_design_args {-slew_margin 20 -max_wire_length 160}
+        set port_groups {
+            samples s_axis_tdata*
+            handshakes {s_axis_tvalid s_axis_tready m_axis_tvalid m_axis_tready}
+            decisions m_axis_tdata*
+            control s_axil_*
+        }
     }
     default {
         error "unknown level $level"
@@ -132,10 +148,10 @@ set bump_pad 16.0
 set place_density 0.62
 set slvt_share_max 0.25
 
-# scan chains, each given above as its port index and the clock of its flops. A chain should hold about
-# 700 flops, which the layout check takes as at most 770.
+# scan chains, each given above as its port index and the clock of its flops. The longest slice chain holds
+# 757 flops and sets the shift time, so the layout check holds every chain to that.
 set scan_strip_width 3.0
-set scan_chain_max 770
+set scan_chain_max 757
 
 # clock tree
 set late_threads 6
@@ -147,6 +163,10 @@ set clock_delay_buffer {BUFx4_ASAP7_75t_L A Y}
 set clock_balance_tolerance 5.0
 set clock_balance_stages 40
 set clock_leaf_slew 45.0
+set clock_leaf_tolerance 8.0
+set clock_leaf_rounds 4
+set clock_leaf_fanout 6
+set scan_leaf_strip 20.0
 
 # routing
 set routing_adjustment 0.25
@@ -174,6 +194,40 @@ set final_def $build/6_final.def
 set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/mlse_slice"}]
 set slice_lef $slice_views/mlse_slice.lef
 set slice_lib_prefix $slice_views/mlse_slice
+
+# a synchronizer's first stage may not end a chain, since its output would then leave the block
+proc ends_on_synchronizer {order} {
+    return [string match *u_sync.capture* [[lindex $order end] getName]]
+}
+
+# chain order for the flush simulation and the layout check, each chain given as its flops in order
+proc write_scan_chains {chains} {
+    global scan_chain_file
+    set file [open $scan_chain_file w]
+    puts $file "# chain position flop inversions, flop names as in the netlist without the escape"
+    puts $file "# SI takes the previous QN, so the flop at position p holds scan_in inverted p times, and scan_out"
+    puts $file "# (the last flop's QN, gated by scan_en) gives scan_in after N clocks inverted N times for a chain of N."
+    dict for {chain order} $chains {
+        puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $order]"
+        set position 0
+        foreach inst $order {
+            puts $file "$chain $position [string map {\\ {}} [$inst getName]] [expr {$position % 2}]"
+            incr position
+        }
+    }
+    close $file
+
+    set wire 0.0
+    foreach order [dict values $chains] {
+        for {set i 1} {$i < [llength $order]} {incr i} {
+            set a [[lindex $order [expr {$i - 1}]] getLocation]
+            set b [[lindex $order $i] getLocation]
+            set wire [expr {$wire + [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]}]
+        }
+    }
+    puts [format "scan chains: %d chains of %s flops, %.0f um between flops" [dict size $chains] \
+        [join [lmap order [dict values $chains] { llength $order }] /] $wire]
+}
 
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -44,11 +44,19 @@ set slang_args [list -D SYNTHESIS --top $level {*}$include_dirs --ignore-asserti
 foreach blackbox $blackboxes {
     lappend slang_args --blackboxed-module $blackbox
 }
+
+# UNIT_STATS=1 keeps the hierarchy from elaboration on, so that stat counts the cells of every module.
+# Logic is then not optimized across module boundaries, so the totals come out above the flat netlist's.
+set flatten -flatten
+if {[info exists ::env(UNIT_STATS)] && $::env(UNIT_STATS) eq "1"} {
+    lappend slang_args --keep-hierarchy
+    set flatten {}
+}
 read_slang {*}$slang_args {*}[lsort $rtl_files]
 hierarchy -check -top $level
 
 # generic synthesis
-synth -flatten -top $level -noabc -run :fine -extra-map $adder_map
+synth {*}$flatten -top $level -noabc -run :fine -extra-map $adder_map
 synth -top $level -noabc -run fine:check
 opt -purge
 

@@ -75,3 +75,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 3.5
+
+# the outline frozen with the RTL: 341.928 x 170.964 um
+[[goal]]
+figure = "die_area_um2"
+max = 58457.4

@@ -6,11 +6,6 @@ design = "design.json"
 [vars]
 slice_views = "build/mlse_slice"
 
-# the die area of the outline frozen with the RTL
-[[goal]]
-figure = "die_area_um2"
-max = 58457.4
-
 [files]
 synth = "build/parakeet_mlse/synth.v"
 odb = "build/parakeet_mlse/6_final.odb"

@@ -37,9 +37,9 @@ module parakeet_mlse (
     input  wire        scan_en,
     input  wire        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [19:0] scan_in,
+    input  wire [21:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [19:0] scan_out
+    output wire [21:0] scan_out
 );
 
     // resets
@@ -399,7 +399,7 @@ module parakeet_mlse (
     );
 
     // the top's own chains are stitched after synthesis
-    assign scan_out[19:16] = 4'd0;
+    assign scan_out[21:16] = 6'd0;
 
     // decisions
     wire        write_valid;
