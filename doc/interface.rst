@@ -147,14 +147,45 @@ Block ports (``parakeet_mlse``)
      - test mode; bypasses the reset synchronizers
    * - ``scan_in``
      - in
-     - 20
+     - 22
      - 
      - scan chain inputs, chain n on bit n
    * - ``scan_out``
      - out
-     - 20
+     - 22
      - 
-     - scan chain outputs, tied low until scan insertion
+     - scan chain outputs, chain n on bit n, low while ``scan_en`` is low
+
+Scan chains
+-----------
+
+Each chain stays in one clock domain and runs from ``scan_in[n]`` to
+``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+   * - 4s to 4s+3
+     - slice s (``u_slice0`` to ``u_slice3``), four chains of its own
+     - ``clk``
+   * - 16 to 20
+     - the top's ``clk`` flops, about 720 a chain
+     - ``clk``
+   * - 21
+     - the top's ``ctrl_clk`` flops
+     - ``ctrl_clk``
+
+In scan shift ``scan_en`` and ``test_mode`` are high and both clock ports
+carry the tester's clock. Each flop's scan input takes the inverted output
+of the flop before it, so a chain of N flops returns ``scan_in[n]`` on
+``scan_out[n]`` N clocks later, inverted when N is odd. Every ``scan_out``
+is the AND of ``scan_en`` and the inverted output of its chain's last flop,
+so it is low in functional operation whatever the chain holds. The RTL ties the scan
+outputs low, and the flow stitches the chains after synthesis and writes
+their order to build/LEVEL/scan_chains.txt.
 
 Slice ports (``mlse_slice``)
 ----------------------------
@@ -229,7 +260,7 @@ path on ``clk``.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4, 4
-     - chains 4s to 4s+3 of slice s
+     - chains 4s to 4s+3 of slice s, outputs low while ``scan_en`` is low
 
 Registers
 ---------

@@ -9,9 +9,10 @@ final taps, and every simulation of the design is compared with it beat by
 beat. Timing, layout, power and the physical targets are judged by the
 sign-off tool and by a few scripts of the project's own.
 
-Results are not stated here. Each run that decides something is recorded
-in runs/, and a target that is not met yet stands in signoff/pending or
-tb/pending with its figure.
+Results are not stated here, apart from the simulation pessimism at the
+end. Each run that decides something is recorded in runs/, and a target
+that is not met yet stands in signoff/pending or tb/pending with its
+figure.
 
 Reference model
 ---------------
@@ -99,7 +100,11 @@ rtl/mlse_config.vh, so it loads the cases of that size and checks
 has a watchdog. Inputs change away from the active clock edge, and random
 choices come from ``$urandom`` with a fixed default seed that ``+seed=``
 replaces. All runs together must stay under 40 seconds, because gate
-simulation and mutant runs repeat them many times.
+simulation and mutant runs repeat them many times. design.json holds
+twelve runs, the tool's limit, and ``reset_order`` is not among them. It
+is meant to start from random flop and memory contents, which Verilator
+gives with ``+verilator+rand+reset+2 +verilator+seed+N`` and
+tests/bench/run_bench.sh passes for ``BENCH_INIT=N``.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +139,20 @@ simulation and mutant runs repeat them many times.
        accepts a transfer during a reset, and ``m_axis_tvalid`` is low
        during a core reset.
      - reset rules of the specification, R6
+   * - ``reset_order``
+     - The core reset ends before the control reset, in three orderings:
+       the control pin falls only after the core reset has ended, both
+       pins fall together, or the control pin falls in the last cycles of
+       the core reset. The ordering given by the seed modulo 3 starts from
+       the power-up state, and then each ordering follows a ``TAP1`` write
+       that the slave still holds. After each, a ``TAP2`` write and a
+       ``CONTROL`` read are requested in the first cycle after the control
+       pin rises, every register must hold its reset value apart from that
+       write, and BIST must not have started. Two writes to ``TAP1`` and one
+       each to ``CONTROL`` and ``TAP0`` must then read back as written last.
+       The ``short`` case follows with random pacing.
+     - reset rules of the specification, random start, the toggle copy
+       of the register file (below)
    * - ``bist``
      - BIST started through ``BIST_CONTROL`` in mid-traffic with
        ``m_axis_tready`` low and a beat presented. The beat stays
@@ -291,22 +310,30 @@ runs every one after both levels' sign-off runs.
    * - checks/scan_flush
      - A random sequence is shifted at 100 MHz through every chain of the
        gate-level netlists in Icarus, with both clock ports on the tester's
-       clock, ``scan_en`` and ``test_mode`` high. Each ``scan_out`` must
-       return its ``scan_in`` N clocks later, inverted N times, with no
-       unknown bit once the chain is full, and every flop of the chain file
-       must hold its bit at its position. Every scan flop must lie on a
-       chain. Flops get 100 ps of clock-to-output delay, so that the
-       zero-delay clock tree gives no race. Shift timing is left to sign-off.
-     - a flop's SI on the wrong net, a skipped flop, an inverter at
-       ``scan_out``, and chain files that are short, inconsistent or
+       clock, ``scan_en`` and ``test_mode`` high. The chain files of both
+       levels are read, so the top is flushed through all 22 chains and the
+       slice alone through its four. Each ``scan_out`` must return its
+       ``scan_in`` N clocks later, inverted N times, with no unknown bit
+       once the chain is full, and every flop of the chain file must hold
+       its bit at its position. Every scan flop must lie on a chain. In
+       each of the last 64 clocks ``scan_en`` also falls for 1 ns while
+       the clock is low, and every ``scan_out`` must then be low. A chain
+       passes only if this was seen with a 1 in its last flop. Flops get
+       100 ps of clock-to-output delay, so that the zero-delay clock tree
+       gives no race. Shift timing is left to sign-off.
+     - a flop's SI on the wrong net, a skipped flop, an inverting cell
+       at ``scan_out``, a ``scan_out`` gate with its ``scan_en`` input
+       tied high, and chain files that are short, inconsistent or
        unreadable
    * - checks/reset_four_state
      - Icarus runs of the RTL and of the netlists from unknown flops. Both
        resets are held for their minimum lengths, together and each alone,
        and from the cycle in which a reset is in effect until 400 cycles
        after it releases no control output (stream handshakes, AXI4-Lite
-       readies, valids and responses, ``scan_out``) may be unknown or
-       floating.
+       readies, valids and responses, and every bit of ``scan_out[21:0]``
+       with ``scan_en`` low) may be unknown or floating. Icarus reads a
+       missing output bit as 0, so a design whose ports are narrower than
+       the testbench's stops the check.
      - no reset at all
    * - checks/flat_timing
      - The final netlists of the top and the slice are linked, the top's
@@ -334,7 +361,7 @@ runs every one after both levels' sign-off runs.
        configurations include, scan flops; on the routed levels also the
        SLVT share (at most 25% of cells), signal wires up to the top signal
        layer, and every scan chain against its file (connections, one
-       clock per chain, at most 770 flops).
+       clock per chain, at most 757 flops, the longest slice chain).
      - a pins file with two pins swapped (in CI)
 
 Continuous integration
@@ -382,8 +409,8 @@ of their exit criteria.
    * - timing targets and SLVT share (8)
      - sign-off timing checks, checks/flat_timing, the layout check
    * - resets alone and together, at minimum length and in mid-transfer
-     - ``resets``, four-state reset simulation, ``gatesim`` from random
-       starts
+     - ``resets``, ``reset_order`` from random starts, four-state reset
+       simulation, ``gatesim`` from random starts
    * - one clean run (exit criterion 1)
      - ``make signoff`` with SIGNOFF PASS at both levels and every script
        passing
@@ -391,3 +418,68 @@ of their exit criteria.
      - per-instance IR report, sign-off ``ir`` of the top
    * - BIST on the final netlist (exit criterion 3)
      - ``gatesim`` of the ``bist`` run
+
+Simulation pessimism
+--------------------
+
+The register file keeps a copy of the slave's request toggle
+(``reg_toggle``) in the core domain, and it sees a request while the two
+differ. The copy follows the toggle during the core reset. If the control
+domain has not yet been reset when the core reset ends, as in the
+``control`` run of checks/reset_four_state, the toggle is unknown in a
+four-state simulation and the copy leaves its reset unknown. The request
+and the enable of the register file's clock gate then stay unknown until
+the next core reset, so every write is lost and every read returns the
+value that the read register took during the reset. The check still
+passes, because it makes no access. An Icarus run of that ordering on the
+RTL, with a ``TAP1`` write and read added after the resets, lost the write
+and read 0.
+
+This is a pessimism of four-state simulation and not of the design. In
+the hardware the toggle and its copy hold a 0 or a 1. The slave clears its
+write flag in its own reset and while ``core_ready`` is low, and the copy
+equals the toggle when the core reset ends, so no request is pending as
+the core leaves its reset.
+When the control reset later clears the toggle, the copy can differ from it
+for one ``clk`` cycle, and the core then sees a request whose write flag is
+already clear. That request only loads ``ID`` into the read register, which
+no response uses. A read may therefore be repeated, but a write is never
+applied twice or without a request.
+
+The ``reset_order`` run shows the recovery from random starts. It was run
+on the RTL as tests/bench/run_bench.sh ``+test=reset_order,+seed=N`` with
+``BENCH_INIT=N``, and once more from all zeros and all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - seeds
+     - ordering from the start state
+     - result
+   * - random
+     - 3, 6, 9, 12
+     - control pin falls after the core reset has ended
+     - pass
+   * - random
+     - 1, 4, 7, 10
+     - both pins fall together
+     - pass
+   * - random
+     - 2, 5, 8, 11
+     - control pin falls in the last cycles of the core reset
+     - pass
+   * - zeros, ones
+     - 1
+     - both pins fall together
+     - pass
+
+A random start rarely leaves a writable address in the slave's request
+register (6 of 1,024 word addresses), so for writes most of the weight
+rests on the orderings that follow a ``TAP1`` write still held in the
+slave. On a copy of the RTL whose slave keeps its request registers through
+the control reset and never clears the write flag, ``reset_order`` failed
+for seeds 1 to 3 at the first ordering after a held write (``TAP1`` read
+back the held value instead of 0), while ``resets`` and ``registers``
+passed. Gate-level runs from random starts are two-state and do not show
+the pessimism.

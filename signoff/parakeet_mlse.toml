@@ -79,3 +79,13 @@ from = ["ctrl_rst_n"]
 to = ["u_ctrl_reset.u_sync.capture"]
 modes = ["func"]
 reason = "ctrl_rst_n is asynchronous at the pin and enters the control domain's two-flop reset synchronizer"
+
+# the core reset released before the control reset, from random flop contents; design.json already holds
+# the tool's limit of twelve bench runs, so these count for coverage and mutants
+[[extra_bench]]
+top = "parakeet_mlse_tb"
+files = ["tb/parakeet_mlse_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+test=reset_order +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+            "+test=reset_order +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+            "+test=reset_order +seed=3 +verilator+rand+reset+2 +verilator+seed+3"]

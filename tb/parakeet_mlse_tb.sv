@@ -67,8 +67,8 @@ module parakeet_mlse_tb;
   logic s_axil_rready = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [19:0] scan_in = '0;
-  wire [19:0] scan_out;
+  logic [21:0] scan_in = '0;
+  wire [21:0] scan_out;
 
   parakeet_mlse dut (
     .clk(clk),
@@ -1328,6 +1328,101 @@ module parakeet_mlse_tb;
     sweep_register_resets();
   endtask
 
+  // core reset released before the control reset
+  // Ordering 0 resets the control domain only after the core reset has ended, so the core leaves its
+  // reset while the AXI4-Lite slave still holds its power-up state. Ordering 1 drops both pins together
+  // and ordering 2 drops the control pin in the last cycles of the core reset.
+  task automatic release_core_first(input int ordering);
+    longint rise_cycle;
+    int core_cycles;
+    int control_cycles;
+    int lead;
+    logic [31:0] probe_data;
+    core_cycles = CORE_RESET_CYCLES + $urandom % 8;
+    control_cycles = CTRL_RESET_CYCLES + $urandom % 4;
+    lead = $urandom % 7;
+    probe_data = tap_word($urandom);
+    if (ordering != 1) ctrl_rst_n = 1'b1;
+    ctrl_step();
+    rst_n = 1'b0;
+    if (ordering == 1) ctrl_rst_n = 1'b0;
+    fork
+      begin
+        step(core_cycles);
+        rst_n = 1'b1;
+      end
+      begin
+        case (ordering)
+          0: begin
+            step(core_cycles + 1 + $urandom % 40);
+            ctrl_step();
+            ctrl_rst_n = 1'b0;
+            ctrl_step(control_cycles);
+          end
+          1: begin
+            step(core_cycles);
+            ctrl_step(1 + $urandom % 8);
+          end
+          default: begin
+            step(core_cycles - lead);
+            ctrl_step();
+            ctrl_rst_n = 1'b0;
+            ctrl_step(control_cycles);
+          end
+        endcase
+        rise_cycle = cycle;
+        post_write(ADDR_TAP2, probe_data, 4'hF, rise_cycle, rise_cycle);
+        post_read(ADDR_CONTROL, rise_cycle);
+        ctrl_rst_n = 1'b1;
+      end
+    join
+    armed = 1'b1;
+    $display("reset order %0d: core reset %0d clk cycles, control pin rose at cycle %0d", ordering, core_cycles,
+             rise_cycle);
+    check_probe(1'b1, rise_cycle, CONTROL_RESET, $sformatf("access after reset order %0d", ordering));
+    expect_all_registers(CONTROL_RESET, TAP0_RESET, 0, probe_data, 0, 0,
+                         $sformatf("after reset order %0d,", ordering));
+  endtask
+
+  // a write held twice or issued without a request would show as an old value or a started BIST
+  task automatic check_single_writes(input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] control;
+    logic [31:0] tap0;
+    logic [31:0] tap2;
+    first = tap_word($urandom);
+    second = tap_word(~first);
+    control = random_control();
+    tap0 = tap_word($urandom);
+    read_register(ADDR_TAP2, tap2);
+    write_register(ADDR_TAP1, first);
+    write_register(ADDR_TAP1, second);
+    write_register(ADDR_CONTROL, control);
+    write_register(ADDR_TAP0, tap0);
+    expect_all_registers(control, tap0, second, tap2, 0, 0, what);
+  endtask
+
+  // from the flops' power-up state, then with a write held in the slave across each ordering
+  task automatic test_reset_order();
+    int first_ordering;
+    first_ordering = seed % 3;
+    $display("reset order: ordering %0d from the start state", first_ordering);
+    release_core_first(first_ordering);
+    check_single_writes($sformatf("writes after reset order %0d from the start state,", first_ordering));
+
+    for (int ordering = 0; ordering < 3; ordering++) begin
+      $display("reset order: ordering %0d with a TAP1 write held in the slave", ordering);
+      write_register(ADDR_CONTROL, 32'h0000_0C01);
+      write_register(ADDR_TAP1, 32'h0000_0ACE);
+      release_core_first(ordering);
+      check_single_writes($sformatf("writes after reset order %0d with a held write,", ordering));
+    end
+
+    setup_case("short");
+    run_case(PACE_RANDOM, PACE_RANDOM, 20000);
+  endtask
+
   // memory bist
   task automatic run_idle_bist(output longint duration, input longint restart_after, input string what);
     logic [31:0] status;
@@ -1592,6 +1687,7 @@ module parakeet_mlse_tb;
       "drain": test_drain();
       "registers": test_registers();
       "resets": test_resets();
+      "reset_order": test_reset_order();
       "bist": test_bist();
       "stress": test_stress();
       "testmode": test_testmode();

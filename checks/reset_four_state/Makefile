@@ -25,13 +25,16 @@ STATES ?=
 RTL_BUILD := $(BUILD)/rtl$(if $(STATES),_s$(STATES))
 
 # compile: folder, sources. A trellis size given on the command line comes in through a configuration
-# header in the build folder, searched before rtl/.
+# header in the build folder, searched before rtl/. Icarus reads a missing output bit as zero, so a port
+# narrower than the testbench's stops the check.
 define compile
 	@mkdir -p $(1)/include
 	@echo "compiling into $(1)"
 	@$(if $(STATES),echo '`define MLSE_STATES $(STATES)' > $(1)/include/mlse_config.vh,rm -f $(1)/include/mlse_config.vh)
 	@iverilog -g2012 -I$(1)/include -I$(ROOT)/rtl -s reset_four_state_tb -o $(1)/sim.vvp $(BENCH) $(2) > $(1)/compile.log 2>&1 \
 		|| { grep -v '^.*sorry: ifnone' $(1)/compile.log | tail -n 20; echo "reset_four_state: compile failed"; exit 1; }
+	@! grep -E 'warning: Port .* of module parakeet_mlse expects' $(1)/compile.log \
+		|| { echo "reset_four_state: the design's ports are not as wide as the testbench's"; exit 1; }
 endef
 
 # simulate: folder, runs. Every run goes ahead, and the target fails after the last if any run failed.

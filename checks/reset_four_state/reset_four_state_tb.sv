@@ -47,8 +47,8 @@ module reset_four_state_tb;
     reg         s_axil_rready = 1'b1;
     reg         scan_en = 1'b0;
     reg         test_mode = 1'b0;
-    reg  [19:0] scan_in = 20'd0;
-    wire [19:0] scan_out;
+    reg  [21:0] scan_in = 22'd0;
+    wire [21:0] scan_out;
 
     parakeet_mlse dut (
         .clk(clk),
@@ -179,8 +179,8 @@ module reset_four_state_tb;
         name[9] = "s_axil_rresp";     width[9] = 2;
         name[10] = "s_axil_rdata";    width[10] = 32;
         name[11] = "scan_out[15:0]";  width[11] = 16;
-        name[12] = "scan_out[18:16]"; width[12] = 3;
-        name[13] = "scan_out[19]";    width[13] = 1;
+        name[12] = "scan_out[20:16]"; width[12] = 5;
+        name[13] = "scan_out[21]";    width[13] = 1;
         for (index = 0; index < OUTPUTS; index = index + 1) begin
             samples[index] = 0;
             unknown[index] = 1'b0;
@@ -204,8 +204,8 @@ module reset_four_state_tb;
             observed[9] = {30'd0, s_axil_rresp};
             observed[10] = s_axil_rdata;
             observed[11] = {16'd0, scan_out[15:0]};
-            observed[12] = {29'd0, scan_out[18:16]};
-            observed[13] = {31'd0, scan_out[19]};
+            observed[12] = {27'd0, scan_out[20:16]};
+            observed[13] = {31'd0, scan_out[21]};
             window[0] = core_window;
             window[1] = core_window;
             window[2] = core_window && m_axis_tvalid === 1'b1;
@@ -245,14 +245,12 @@ module reset_four_state_tb;
 
     // value as wide as the output
     task automatic show_value(input integer output_index);
+        integer bit_index;
         begin
-            case (width[output_index])
-                1: $write("1'b%b", first_value[output_index][0]);
-                2: $write("2'b%b", first_value[output_index][1:0]);
-                3: $write("3'b%b", first_value[output_index][2:0]);
-                16: $write("16'b%b", first_value[output_index][15:0]);
-                default: $write("32'b%b", first_value[output_index]);
-            endcase
+            $write("%0d'b", width[output_index]);
+            for (bit_index = width[output_index] - 1; bit_index >= 0; bit_index = bit_index - 1) begin
+                $write("%b", first_value[output_index][bit_index]);
+            end
         end
     endtask
 

@@ -19,7 +19,7 @@ FLUSH := $(PYTHON) scan_flush.py --seed $(SEED) $(addprefix --model ,$(CELL_MODE
 SLICE_ARGUMENTS = --top mlse_slice --netlist $(SLICE_NETLIST) --chains $(SLICE_CHAINS)
 BAD := $(BUILD)/bad
 
-.PHONY: slice top slice-db top-db bad bad-break bad-skip bad-invert bad-short bad-count bad-unparsed \
+.PHONY: slice top slice-db top-db bad bad-break bad-skip bad-invert bad-ungate bad-short bad-count bad-unparsed \
 	bad-missing-file bad-missing-tool clean
 
 slice:
@@ -77,7 +77,7 @@ endef
 MUTATE = @mkdir -p $(BAD) && $(PYTHON) bad_inputs.py $(1) --chains $(SLICE_CHAINS) --chain $(2) \
 	--out $(BAD)/$(3) --expected $(BAD)/$(1).expected
 
-bad: bad-break bad-skip bad-invert bad-short bad-count bad-unparsed bad-missing-file bad-missing-tool
+bad: bad-break bad-skip bad-invert bad-ungate bad-short bad-count bad-unparsed bad-missing-file bad-missing-tool
 
 # chain 1 broken in the middle, SI on the flop's own D net
 bad-break:
@@ -89,10 +89,15 @@ bad-skip:
 	$(call MUTATE,skip,2,skip.v) --netlist $(SLICE_NETLIST)
 	$(call expect_failure,skip,1,--top mlse_slice --netlist $(BAD)/skip.v --chains $(SLICE_CHAINS))
 
-# chain 3 inverted once more, an inverter in place of the scan_out buffer
+# chain 3 inverted once more, the cell that drives scan_out[3] swapped for its inverting twin
 bad-invert:
 	$(call MUTATE,invert,3,invert.v) --netlist $(SLICE_NETLIST)
 	$(call expect_failure,invert,1,--top mlse_slice --netlist $(BAD)/invert.v --chains $(SLICE_CHAINS))
+
+# chain 2 shifts right, but its scan_out gate has the scan_en input tied high
+bad-ungate:
+	$(call MUTATE,ungate,2,ungate.v) --netlist $(SLICE_NETLIST)
+	$(call expect_failure,ungate,1,--top mlse_slice --netlist $(BAD)/ungate.v --chains $(SLICE_CHAINS))
 
 # chain 0 listed one flop short, so the netlist chain is longer than the file says
 bad-short:

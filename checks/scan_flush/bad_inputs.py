@@ -90,15 +90,30 @@ def mutate_netlist(arguments):
         print(f"chain {chain} position {position} ({flops[position]}): SI on {earlier.strip()}, "
               f"position {position - 1} bypassed")
         expected.append(f"^chain {chain} flops: [0-9]+ wrong values, first at position {position} ")
+    elif arguments.kind == "ungate":
+        gate = f"scan_out_gate_{chain}"
+        span = instance_of(lines, gate)
+        text = "".join(lines[span[0]:span[1] + 1])
+        chain_net = net_of(lines, instance_of(lines, flops[-1]), "QN")
+        inputs = [pin for pin in re.findall(r"\.(\w+)\(", text) if pin != "Y"]
+        others = [pin for pin in inputs if net_of(lines, span, pin) != chain_net]
+        if len(inputs) != 2 or len(others) != 1:
+            sys.exit(f"bad_inputs: {gate} has inputs {inputs}, of which {len(inputs) - len(others)} on the last QN")
+        connect(lines, span, others[0], "1'b1")
+        print(f"{gate}: {others[0]} tied high, so scan_out[{chain}] follows the last flop with scan_en low")
+        expected.append(f"^chain {chain} length {len(flops)} FAIL .*: scan_out not low with scan_en low in [0-9]+ of ")
     else:
         port = re.compile(r"\.\w+\(scan_out\[" + str(arguments.chain) + r"\]\)")
         span = statement(lines, lambda text: port.search(text) is not None)
         text = "".join(lines[span[0]:span[1] + 1])
         cell = re.match(r"\s*(\w+)", text).group(1)
         pins = sorted(re.findall(r"\.(\w+)\(", text))
-        if pins != ["A", "Y"] or not re.match(r"(BUF|INV)x", cell):
+        swaps = {"BUF": "INVx2_ASAP7_75t_R", "INV": "BUFx2_ASAP7_75t_R", "AND2": "NAND2xp5_ASAP7_75t_R",
+                 "NAND2": "AND2x2_ASAP7_75t_R"}
+        kind = re.match(r"(BUF|INV|AND2|NAND2)x", cell)
+        if kind is None or pins != (["A", "B", "Y"] if "AND" in kind.group(1) else ["A", "Y"]):
             sys.exit(f"bad_inputs: scan_out[{arguments.chain}] is driven by {cell} with pins {pins}")
-        swapped = "INVx2_ASAP7_75t_R" if cell.startswith("BUF") else "BUFx2_ASAP7_75t_R"
+        swapped = swaps[kind.group(1)]
         lines[span[0]:span[1] + 1] = [text.replace(cell, swapped, 1)]
         print(f"scan_out[{chain}]: {cell} replaced by {swapped}")
         expected.append(f"^chain {chain} length {len(flops)} FAIL .*: ([0-9]+) of \\1 bits wrong, 0 unknown")
@@ -146,7 +161,7 @@ def mutate_chains(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["break", "skip", "invert", "short", "count", "unparsed"])
+    parser.add_argument("kind", choices=["break", "skip", "invert", "ungate", "short", "count", "unparsed"])
     parser.add_argument("--netlist")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chain", type=int, required=True)
@@ -156,7 +171,7 @@ def main():
     for path in (arguments.netlist, arguments.chains):
         if path and not os.path.isfile(path):
             sys.exit(f"bad_inputs: missing {path}")
-    if arguments.kind in ("break", "skip", "invert"):
+    if arguments.kind in ("break", "skip", "invert", "ungate"):
         if not arguments.netlist:
             parser.error("--netlist is needed")
         expected = mutate_netlist(arguments)

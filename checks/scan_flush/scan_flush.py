@@ -207,8 +207,10 @@ def write_dut(path, top, ports, clocks):
             net = "scan_in"
         elif name == "scan_out":
             net = "scan_out"
-        elif name in ("scan_en", "test_mode"):
-            net = f"{{{width(port)}{{1'b1}}}}"
+        elif name == "scan_en":
+            net = "scan_enable"
+        elif name == "test_mode":
+            net = "1'b1"
         elif name in clocks:
             net = "clock"
         elif direction == "input":

@@ -7,8 +7,10 @@ module scan_flush_tb;
 
     localparam integer CYCLES = 2 * MAX_LENGTH + 64;
     localparam integer SNAPSHOTS = 16;
+    localparam integer GATE_CLOCKS = 64;
 
     reg clock = 1'b0;
+    reg scan_enable = 1'b1;
     reg [PORTS-1:0] scan_in = {PORTS{1'b0}};
     wire [PORTS-1:0] scan_out;
 
@@ -27,6 +29,8 @@ module scan_flush_tb;
     integer first_cycle [0:CHAINS-1];
     reg first_got [0:CHAINS-1];
     reg first_expected [0:CHAINS-1];
+    integer gate_open [0:CHAINS-1];
+    integer gate_tested [0:CHAINS-1];
     integer flops_wrong [0:CHAINS-1];
     integer first_position [0:CHAINS-1];
     string first_flop [0:CHAINS-1];
@@ -77,6 +81,29 @@ module scan_flush_tb;
         end
     endtask
 
+    // scan_en is dropped for 1 ns while the clock is low, so no flop or clock gate sees it, and every
+    // scan_out must be low meanwhile. Only clocks in which the last flop holds a 1 test the gate, and
+    // the check runs in the last clocks alone because every scan_en edge reaches all the flops.
+    task automatic check_gates;
+        integer chain;
+        integer length;
+        begin
+            scan_enable = 1'b0;
+            #1;
+            for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+                length = chain_length(chain);
+                if (scan_out[chain_port(chain)] !== 1'b0) begin
+                    gate_open[chain] = gate_open[chain] + 1;
+                end
+                if (cycle >= length && (sent[chain][cycle - length + 1] ^ length[0]) == 1'b1) begin
+                    gate_tested[chain] = gate_tested[chain] + 1;
+                end
+            end
+            scan_enable = 1'b1;
+            #1;
+        end
+    endtask
+
     task automatic drive_inputs;
         integer chain;
         begin
@@ -100,10 +127,12 @@ module scan_flush_tb;
             wrong[chain] = 0;
             unknown[chain] = 0;
             flops_wrong[chain] = 0;
+            gate_open[chain] = 0;
+            gate_tested[chain] = 0;
             first_flop[chain] = "";
         end
 
-        // scan_in is applied at the falling edge and scan_out strobed just before it
+        // scan_out is strobed at the falling edge, and scan_in changes after the gate check
         cycle = 0;
         drive_inputs();
         for (cycle = 1; cycle <= CYCLES; cycle = cycle + 1) begin
@@ -112,23 +141,33 @@ module scan_flush_tb;
             if (cycle > CYCLES - SNAPSHOTS) begin
                 check_flops();
             end
+            if (cycle > CYCLES - GATE_CLOCKS) begin
+                check_gates();
+            end
             drive_inputs();
         end
 
         failed = 0;
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            if (wrong[chain] == 0 && flops_wrong[chain] == 0 && checked[chain] > chain_length(chain)) begin
-                $display("chain %0d length %0d PASS (%s, %0d bits)", chain_port(chain), chain_length(chain),
-                    chain_label(chain), checked[chain]);
+            if (wrong[chain] == 0 && flops_wrong[chain] == 0 && checked[chain] > chain_length(chain) &&
+                gate_open[chain] == 0 && gate_tested[chain] > 0) begin
+                $display("chain %0d length %0d PASS (%s, %0d bits, low in %0d gated clocks)", chain_port(chain),
+                    chain_length(chain), chain_label(chain), checked[chain], gate_tested[chain]);
             end else begin
                 failed = failed + 1;
                 if (wrong[chain] != 0) begin
                     $display("chain %0d length %0d FAIL (%s): %0d of %0d bits wrong, %0d unknown, first at clock %0d (got %b, expected %b)",
                         chain_port(chain), chain_length(chain), chain_label(chain), wrong[chain], checked[chain],
                         unknown[chain], first_cycle[chain], first_got[chain], first_expected[chain]);
-                end else if (flops_wrong[chain] == 0) begin
+                end else if (flops_wrong[chain] == 0 && gate_open[chain] != 0) begin
+                    $display("chain %0d length %0d FAIL (%s): scan_out not low with scan_en low in %0d of %0d clocks",
+                        chain_port(chain), chain_length(chain), chain_label(chain), gate_open[chain], GATE_CLOCKS);
+                end else if (flops_wrong[chain] == 0 && checked[chain] <= chain_length(chain)) begin
                     $display("chain %0d length %0d FAIL (%s): only %0d bits checked", chain_port(chain),
                         chain_length(chain), chain_label(chain), checked[chain]);
+                end else if (flops_wrong[chain] == 0) begin
+                    $display("chain %0d length %0d FAIL (%s): scan_en never dropped with the last flop high",
+                        chain_port(chain), chain_length(chain), chain_label(chain));
                 end else begin
                     $display("chain %0d length %0d FAIL (%s): scan_out right but flops out of order",
                         chain_port(chain), chain_length(chain), chain_label(chain));
