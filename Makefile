@@ -109,8 +109,9 @@ STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # repair on the extracted routing where timing or the hold margin is missed
 slice-eco: slice-route
-	$(call run_stage,$(SLICE),eco,build/$(SLICE)/route.stamp flow/eco.tcl constraints/$(SLICE).func.sdc $(SETTINGS), \
-		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/eco.tcl)
+	$(call run_stage,$(SLICE),eco,build/$(SLICE)/route.stamp flow/extract.tcl flow/eco.tcl \
+		constraints/$(SLICE).func.sdc $(SETTINGS), \
+		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/extract.tcl && LEVEL=$(SLICE) $(OPENROAD_LATE) flow/eco.tcl)
 
 slice-final: slice-eco
 	$(call run_stage,$(SLICE),final,build/$(SLICE)/eco.stamp flow/final.tcl $(SETTINGS), \
@@ -182,8 +183,9 @@ TOP_STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(A
 
 # the slice's GDS goes into the top's as the layout of its four instances
 top-eco: top-route
-	$(call run_stage,$(TOP),eco,build/$(TOP)/route.stamp flow/eco.tcl constraints/$(TOP).func.sdc $(SETTINGS), \
-		$(TOP_ENV) $(OPENROAD_LATE) flow/eco.tcl)
+	$(call run_stage,$(TOP),eco,build/$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl \
+		constraints/$(TOP).func.sdc $(SETTINGS), \
+		$(TOP_ENV) $(OPENROAD_LATE) flow/extract.tcl && $(TOP_ENV) $(OPENROAD_LATE) flow/eco.tcl)
 
 top-final: top-eco
 	$(call run_stage,$(TOP),final,build/$(TOP)/eco.stamp build/$(SLICE)/final.stamp flow/final.tcl $(SETTINGS), \
@@ -336,3 +338,19 @@ handoff-bad:
 	@grep -F "FAIL abstract: obstructions on M1 M2 M3 M4 M5, expected M1 to M6" build/handoff_bad/abstract.log \
 		|| { echo "abstract.tcl failed, but not with the expected message"; exit 1; }
 	@echo "abstract.tcl failed on a slice abstract without its M6 obstruction as expected"
+
+# setup and hold at the pins of the block's timing models alone, by port group, and the clock insertion that
+# they carry; one session a corner, summaries in build/model_ports/REPORT
+.PHONY: model-ports
+MODEL_PORTS_SDC ?= constraints/$(TOP).func.sdc
+
+model-ports:
+	@mkdir -p build/model_ports
+	@for corner in SS TT FF; do \
+	    LEVEL=$(TOP) CORNER=$$corner SDC=$(MODEL_PORTS_SDC) OUT=build/model_ports \
+	        sta -no_init -no_splash -threads 4 -exit flow/model_ports.tcl > build/model_ports/$$corner.log 2>&1; \
+	    grep -q "^model $(TOP) $$corner: report in" build/model_ports/$$corner.log \
+	        || { tail -n 20 build/model_ports/$$corner.log; echo "model $(TOP) $$corner: no report"; exit 1; }; \
+	done
+	@cat build/model_ports/SS.rpt build/model_ports/TT.rpt build/model_ports/FF.rpt > build/model_ports/REPORT
+	@echo "model-ports: build/model_ports/REPORT"

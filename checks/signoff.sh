@@ -42,6 +42,9 @@ step reset_four_state make -C checks/reset_four_state rtl netlist bad
 step flat_timing make -C checks/flat_timing all bad
 step ir_instances make -C checks/ir_instances report bad
 
+# the block's timing models by port group, for the integration notes beside the flat run's figures
+step model_ports make model-ports
+
 failed=$(grep -c '^FAIL' "$summary")
 echo "signoff: $(grep -c '^PASS' "$summary") steps passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -195,13 +195,24 @@ end of the south edge and ends near the scan outputs at its east end.
 
 SDFH has only the inverted output, and each SI is taken from the previous
 flop's QN, so every stage inverts. The flop at position p (0 next to the
-input) holds the scan input inverted p times. ``scan_out`` is the last
-flop's QN through the port buffer that the RTL's constant drove before, so a
-chain of N flops returns its input N clocks later, inverted when N is odd.
-The stitch stage writes the order to build/mlse_slice/scan_chains.txt: a
+input) holds the scan input inverted p times. ``scan_out`` is an AND2 of
+the last flop's QN and ``scan_en`` (``scan_out_gate_N``), ahead of the
+port buffer that the RTL's constant drove before. A chain of N flops
+therefore returns its input N clocks later, inverted when N is odd, and the
+scan outputs stay low in functional operation whatever the last flops hold
+after reset. The order is written to build/mlse_slice/scan_chains.txt: a
 line per chain with its ports and length, then one line per flop with the
 chain, the position, the flop's name as in the netlist and the parity of
-its inversions. The flush simulation reads that file.
+its inversions. The flush simulation and the layout check read that file.
+
+The chains are stitched a second time once the clock tree is built. The
+flops of each clock are grouped by the leaf net that clocks them, the
+leaves are walked in strips 20 um wide across the longer side of their
+spread, each leaf's flops in nearest-neighbour order, and the walk is cut
+into the clock's chains at equal lengths. Neighbours on a chain then mostly
+share a leaf, so a shift path sees almost no skew and needs no hold buffer.
+The buffers that the placement's repair had put on the old shift paths and
+that lose every load are removed.
 
 Every flop is clocked by the rising edge of ``clk``, directly or through
 one of the eight clock gates, whose test enable is ``scan_en``. The chains
@@ -222,11 +233,13 @@ The tree builder puts macros on a tree of their own and clocks them early,
 so the clock pins of the two survivor SRAMs are disconnected before the
 tree is built. Afterwards each SRAM gets a buffer of its own, a copy of the
 driver of the ungated leaf net that has a register nearest to the SRAM's
-pin, placed beside that driver and fed from the same net. The long wire to
-the SRAM then does not slow the clock at that leaf's registers. The east
-SRAM has such a register 16 um away. The registers next to the west SRAM
-are all behind clock gates, so its leaf is 58 um away and its clock
-arrives about 80 ps after the register mean at the slow corner.
+pin, fed from the same net and placed at the SRAM's clock pin. The long
+wire to the SRAM then hangs on the stronger upstream buffer and slows
+neither the leaf's registers nor the edge at the SRAM. (Placed beside the
+leaf's driver, as first built, the copy drove the whole wire, and the top's
+SRAM clock pins saw about 90 ps of slew at SS on the placement's estimate.)
+The east SRAM has such a register 16 um away. The registers next to the
+west SRAM are all behind clock gates, so its leaf is 58 um away.
 
 After the tree the functional SDC is read again with ``clock_tree_built``
 set, so that the port delays count from the registers' mean clock arrival.
@@ -259,14 +272,22 @@ resource reduction of 25% on each layer in global routing. When setup at
 the slow corner misses after global routing, or hold at the fast corner
 falls below the routing margin, the stage repairs it incrementally to that
 margin: 10 ps in the slice, whose hold moved by 2 ps from the global route
-to the routed layout, and 25 ps at the top, whose first pass lost up to
-17 ps there. (A margin of 25 ps in the slice took 2,433 hold buffers, mostly
+to the routed layout, and 10 ps at the top too, whose first pass lost up
+to 17 ps on a few paths, which the ECO stage then repairs on the
+extracted wires. (A margin of 25 ps in the slice took 2,433 hold buffers, mostly
 on the scan shift paths.) The ECO stage then extracts the routing and, only where setup, hold
-or slew still misses, repairs on the extracted wires to the same margin.
-The router does not route around wires that it finds in the database, so
-that stage takes up every signal wire and routes the design again along
-the guides, which the incremental global route has renewed for the
-changed nets. Fill cells
+or slew still misses, repairs on the extracted wires to a margin of 5 ps.
+Only the nets of cells that the repair added, resized, moved or
+reconnected are routed again. Unchanged cells are locked while the new
+ones are legalized, so that no kept wire loses its pin. The database keeps
+every net's global-route guides, and the router lays a route along the
+guides of every net that has them, over any wire that the net already
+has: the first version of the stage, which kept the other wires, got about
+250,000 violations in the first iteration for that reason. The guides of
+the nets that keep their wires are therefore set aside before routing. A
+kept net whose pin the router can no longer reach stops it with DRT-1231;
+that net's wires are then taken up, its guides put back, and the routing
+run again. Fill cells
 (FILLERxp5 and FILLER, without decap) go in after detailed routing. The
 GDS is streamed by KLayout from the final DEF with the kit's layer map,
 and the standard cells stay instances of the kit's cell layouts. The SRAM
@@ -318,10 +339,10 @@ Top clock trees and scan chains
 Scan chains
 ~~~~~~~~~~~
 
-The top carries chains 16 to 19. The stitch stage finds the clock port
+The top carries chains 16 to 21. The stitch stage finds the clock port
 behind every SDFH flop through the clock gates and shares each clock's
-flops among its chains: the 3,597 ``clk`` flops among chains 16 to 18
-(1,199 each) and the 65 ``ctrl_clk`` flops in chain 19. No chain crosses a
+flops among its chains: the 3,597 ``clk`` flops among chains 16 to 20
+(719 or 720 each) and the 65 ``ctrl_clk`` flops in chain 21. No chain crosses a
 clock, so no lockup latch is needed. The strip is wide and low, so each
 clock's flops are cut into bands of equal count from west to east, and
 each band is walked from south to north in strips 3 um high, eastwards and
@@ -330,10 +351,11 @@ whose output would then leave the block, so the stage swaps such a flop
 with the one before it and fails if that does not help. The chain file is
 build/parakeet_mlse/scan_chains.txt, in the slice's format.
 
-Chains 16 to 18 hold 1,199 flops against the plan's 700 or so, because
-the top has about 3,600 ``clk`` flops against the 13,000 cells of the
-plan, and the block has only 20 scan ports. They set the shift time of
-the block (about 12 us at 100 MHz).
+The first layout had 20 scan ports and three ``clk`` chains of 1,199
+flops, which set the shift time of the block; the two further chains bring
+every top chain below the longest slice chain (757 flops), about 7.6 us of
+shift at 100 MHz. After the tree the chains are stitched again by clock
+leaf, as in the slice.
 
 Clock trees
 ~~~~~~~~~~~
@@ -362,7 +384,18 @@ Before the balancing, a leaf whose sinks see more than 45 ps of slew at SS
 on the placement's estimate is split: a copy of its buffer, fed from the
 same net and placed among the far half of the sinks, takes that half.
 Routing makes the slew worse than the estimate, and the sign-off limit is
-60 ps at TT. At the top the tree builder also gets a macro cluster for each
+60 ps at TT.
+
+After the balancing, a leaf that drives registers alone and whose
+registers' mean latency is more than 8 ps after its clock's mean at SS is
+fed from the net one level further up, where that net comes from a tree
+buffer with at most five loads. The longer wire to the upper net can cost
+more than the skipped buffer saves, so each move is measured, a move that
+gains less than 2 ps is undone, and a round that widens the spread of its
+clock is undone whole. Leaves are never delayed, because a delay ahead of a
+shared driver moves every leaf below it. The stage reports the spread of
+each clock's registers and the mean latency of each port group's registers
+against its clock's mean, before and after, in build/LEVEL/4_cts.rpt. At the top the tree builder also gets a macro cluster for each
 slice, whose clock pins stand 86 um apart, and clock wires over 60 um get
 buffers, since the first pass left the far slices' clock pins behind an
 unbuffered wire of the macro tree along the strip.

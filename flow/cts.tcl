@@ -367,13 +367,13 @@ proc register_spread {} {
 set arrivals_before [port_group_arrivals]
 set spread_before [register_spread]
 
-# The builder balances whole subtrees, and leaves far from the root still end up to 35 ps after the mean,
-# which costs hold buffers between neighbouring registers and puts port registers after the mean that the
-# port budgets count from. A leaf that drives registers alone and whose registers' mean is more than the
-# tolerance after its clock's mean is fed from one level further up. The longer wire to the upper net can
-# cost more than the buffer saves, so a move is kept only where the leaf gains, and a round is undone
-# whole if it widens the spread of its clock. Leaves are never delayed: a delay ahead of a shared driver
-# would move every leaf below it.
+# The builder balances whole subtrees, and the top's registers still spread by about 100 ps, the west end
+# of the strip latest, which costs hold buffers between neighbouring registers. A leaf that drives
+# registers alone and whose registers' mean is more than the tolerance before its clock's mean gets a
+# delay buffer ahead of its driver, which drives that leaf alone, one a round. A delay is kept only where
+# the leaf comes at least 2 ps nearer the mean, and a round is undone whole if it widens the spread of its
+# clock. Late leaves are left: fed from one level further up, they gained less than the longer wire cost,
+# and their new load made their neighbours later.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -417,13 +417,39 @@ proc leaf_offsets {} {
     return [list $leaves $spreads]
 }
 
+# a delay buffer ahead of a leaf's driver, and its undoing
+proc delay_leaf {move} {
+    global block delay_master clock_delay_buffer
+    lassign $move name input source
+    set buffer [odb::dbInst_create $block $delay_master clock_leaf_delay_[incr ::leaf_delays]]
+    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block clock_leaf_delay_${::leaf_delays}_clock]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$buffer findITerm [lindex $clock_delay_buffer 1]] connect $source
+    [$buffer findITerm [lindex $clock_delay_buffer 2]] connect $delayed
+    return [list $name $input $source $buffer]
+}
+
+proc undo_leaf_delay {move} {
+    lassign $move name input source buffer
+    set delayed [$input getNet]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delayed
+}
+
+set leaf_delays 0
 set blocked {}
 set leaf_changes 0
 for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
     lassign [leaf_offsets] leaves spreads
     set moves {}
     dict for {name offset} $leaves {
-        if {$offset <= $clock_leaf_tolerance || [dict exists $blocked $name]} {
+        if {abs($offset) <= $clock_leaf_tolerance || [dict exists $blocked $name]} {
             continue
         }
         set net [$block findNet $name]
@@ -432,23 +458,10 @@ for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
             continue
         }
         set input [$driver findITerm A]
-        set parent_net [$input getNet]
-        set parent [driver_of $parent_net]
-        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-            continue
+        set source [$input getNet]
+        if {$offset < 0} {
+            lappend moves [list [delay_leaf [list $name $input $source ""]] $offset]
         }
-
-        # the net moved onto must come from a tree buffer with room for one more load, never from a clock
-        # gate, whose small output stage would then drive several leaves
-        set grandparent_net [[$parent findITerm A] getNet]
-        set grandparent [driver_of $grandparent_net]
-        if {$grandparent eq "" || ![string match BUF* [[$grandparent getMaster] getName]] ||
-            [llength [$grandparent_net getITerms]] > $clock_leaf_fanout} {
-            continue
-        }
-        $input disconnect
-        $input connect $grandparent_net
-        lappend moves [list $name $input $parent_net $offset]
     }
     if {[llength $moves] == 0} {
         break
@@ -456,12 +469,11 @@ for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
     estimate_parasitics -placement
     lassign [leaf_offsets] moved_leaves
     set kept {}
-    foreach move $moves {
-        lassign $move name input parent_net offset
-        if {[dict get $moved_leaves $name] > $offset - 2.0} {
-            $input disconnect
-            $input connect $parent_net
-            dict set blocked $name 1
+    foreach entry $moves {
+        lassign $entry move offset
+        if {abs([dict get $moved_leaves [lindex $move 0]]) > abs($offset) - 2.0} {
+            undo_leaf_delay $move
+            dict set blocked [lindex $move 0] 1
         } else {
             lappend kept $move
         }
@@ -476,16 +488,14 @@ for {set round 0} {$round < $clock_leaf_rounds} {incr round} {
     }
     if {$wider} {
         foreach move $kept {
-            lassign $move name input parent_net offset
-            $input disconnect
-            $input connect $parent_net
+            undo_leaf_delay $move
         }
         estimate_parasitics -placement
         puts "leaf balancing round $round: undone, it widened the spread"
         break
     }
     incr leaf_changes [llength $kept]
-    puts "leaf balancing round $round: [llength $kept] of [llength $moves] leaves moved up"
+    puts "leaf balancing round $round: [llength $kept] of [llength $moves] leaves delayed"
     if {[llength $kept] == 0} {
         break
     }
@@ -505,6 +515,171 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+# Port registers more than the tolerance after their clock's mean are taken off their leaf onto a buffer of
+# their own, a copy of the leaf's driver placed among them. The copy is tried on the leaf's input net and on
+# each net above it up to the first clock gate or port, and keeps the net that brings its registers'
+# mean nearest their clock's mean. A copy that gains less than 2 ps is taken out again.
+proc tree_ancestors {net} {
+    set nets {}
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $nets
+        }
+        lappend nets $net
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc pins_offset {pins} {
+    set latencies [register_latencies]
+    set means [clock_means $latencies]
+    set offsets {}
+    foreach pin $pins {
+        dict for {clock clock_pins} $latencies {
+            if {[dict exists $clock_pins $pin]} {
+                lappend offsets [expr {[dict get $clock_pins $pin] - [dict get $means $clock]}]
+            }
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+# the latest register of each clock that is not a port register, which the copies' feeds may not delay
+proc latest_others {ports} {
+    set latest {}
+    dict for {clock pins} [register_latencies] {
+        set times {}
+        dict for {pin time} $pins {
+            if {![dict exists $ports $pin]} {
+                lappend times $time
+            }
+        }
+        dict set latest $clock [tcl::mathfunc::max {*}$times]
+    }
+    return $latest
+}
+
+proc delays_others {latest baseline} {
+    dict for {clock time} $latest {
+        if {$time > [dict get $baseline $clock] + 2.0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set latencies [register_latencies]
+set means [clock_means $latencies]
+set late_ports {}
+foreach pin [lsort -unique [concat {*}[dict values $port_registers]]] {
+    dict for {clock clock_pins} $latencies {
+        if {[dict exists $clock_pins $pin] &&
+            [dict get $clock_pins $pin] - [dict get $means $clock] > $clock_leaf_tolerance} {
+            set inst [$block findInst [regsub -all {([][])} [file dirname $pin] {\\\1}]]
+            dict lappend late_ports [[[$inst findITerm CLK] getNet] getName] [list $inst $pin]
+        }
+    }
+}
+
+set port_leaves {}
+dict for {name members} $late_ports {
+    set leaf [$block findNet $name]
+    set driver [driver_of $leaf]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set candidates [tree_ancestors [[$driver findITerm A] getNet]]
+    if {[llength $candidates] == 0} {
+        continue
+    }
+    set pins [lmap member $members { lindex $member 1 }]
+    set before [pins_offset $pins]
+    set index [llength $port_leaves]
+    set buffer [odb::dbInst_create $block [$driver getMaster] port_clock_buffer_$index]
+    set x 0
+    set y 0
+    foreach member $members {
+        set location [[lindex $member 0] getLocation]
+        incr x [lindex $location 0]
+        incr y [lindex $location 1]
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block port_clock_$index]
+    $port_net setSigType CLOCK
+    [$buffer findITerm Y] connect $port_net
+    foreach member $members {
+        set clock_pin [[lindex $member 0] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $port_net
+    }
+    lappend port_leaves [dict create leaf $leaf buffer $buffer net $port_net members $members pins $pins \
+        candidates $candidates before $before offsets {}]
+}
+global_connect
+detailed_placement
+set all_port_pins {}
+foreach pin [concat {*}[dict values $port_registers]] {
+    dict set all_port_pins $pin 1
+}
+set baseline [latest_others $all_port_pins]
+
+# Every copy is tried at the same depth at once, one depth a round. A depth whose feeds delay the latest
+# other register of a clock by more than 2 ps is not taken, since a feed from high up the tree can hang a
+# long wire on a trunk that drives many leaves.
+set harmful {}
+set depth_max [tcl::mathfunc::max 0 {*}[lmap entry $port_leaves { llength [dict get $entry candidates] }]]
+for {set depth 0} {$depth < $depth_max} {incr depth} {
+    foreach entry $port_leaves {
+        set candidates [dict get $entry candidates]
+        set input [[dict get $entry buffer] findITerm A]
+        $input disconnect
+        $input connect [lindex $candidates [expr {min($depth, [llength $candidates] - 1)}]]
+    }
+    estimate_parasitics -placement
+    lappend harmful [delays_others [latest_others $all_port_pins] $baseline]
+    set updated {}
+    foreach entry $port_leaves {
+        if {$depth < [llength [dict get $entry candidates]]} {
+            dict lappend entry offsets [pins_offset [dict get $entry pins]]
+        }
+        lappend updated $entry
+    }
+    set port_leaves $updated
+}
+
+set port_moves 0
+foreach entry $port_leaves {
+    set offsets [dict get $entry offsets]
+    set best ""
+    for {set i 0} {$i < [llength $offsets]} {incr i} {
+        if {![lindex $harmful $i] && ($best eq "" || abs([lindex $offsets $i]) < abs([lindex $offsets $best]))} {
+            set best $i
+        }
+    }
+    set input [[dict get $entry buffer] findITerm A]
+    $input disconnect
+    if {$best ne "" && abs([lindex $offsets $best]) < [dict get $entry before] - 2.0} {
+        $input connect [lindex [dict get $entry candidates] $best]
+        incr port_moves
+        puts [format "port registers on %s: %d moved to their own buffer, %+.1f ps against the mean, was %+.1f ps" \
+            [[dict get $entry leaf] getName] [llength [dict get $entry members]] [lindex $offsets $best] \
+            [dict get $entry before]]
+    } else {
+        foreach member [dict get $entry members] {
+            set clock_pin [[lindex $member 0] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect [dict get $entry leaf]
+        }
+        odb::dbInst_destroy [dict get $entry buffer]
+        odb::dbNet_destroy [dict get $entry net]
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 set arrivals_after [port_group_arrivals]
 set spread_after [register_spread]
 
@@ -690,7 +865,7 @@ dict for {key times} $arrivals {
 puts $report ""
 puts $report "before leaf balancing"
 puts $report [join [concat $spread_before $arrivals_before] "\n"]
-puts $report "after leaf balancing ($leaf_changes moves up)"
+puts $report "after leaf balancing ($leaf_changes delay buffers) and port buffers ($port_moves leaves)"
 puts $report [join [concat $spread_after $arrivals_after] "\n"]
 puts $report "hold buffers: $hold_buffers"
 

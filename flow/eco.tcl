@@ -3,7 +3,8 @@ load_checkpoint_corners $route_db
 set_thread_count $late_threads
 set block [ord::get_db_block]
 
-# parasitics of the routed wires, for both corners
+# parasitics of the routed wires from the extraction stage, for both corners, and after the repair from
+# this session once the database is written
 file mkdir $build/reports
 proc extract {path} {
     global platform
@@ -13,7 +14,9 @@ proc extract {path} {
         read_spef -corner $corner $path
     }
 }
-extract $build/5_3_eco_before.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/5_3_eco_before.spef
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -134,33 +137,13 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} 
     }
     puts "eco: guides of [dict size $kept_guides] nets with kept wires set aside"
 
-    # A kept net whose pin the router can no longer reach stops it (DRT-1231). Its wires are taken up
-    # too, and the routing is run again.
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/5_3_eco_drc.rpt \
-                -drc_report_iter_step 5 -save_guide_updates -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set blocked {}
-        foreach line [split $route_log "\n"] {
-            if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" &&
-                    [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-                    lappend blocked [[[$inst findITerm $pin_name] getNet] getName]
-                }
-            }
-        }
-        if {$attempt == 3 || [llength $blocked] == 0} {
-            error "eco routing failed: $message"
-        }
-        foreach name $blocked {
+    # A kept net whose pin the router can no longer reach stops it (DRT-1231), and one that a new wire or
+    # cell crowds keeps the violation, since without guides the router does not route it. Such nets get
+    # their guides back and their wires taken up, and the routing is run again.
+    proc route_again {names} {
+        global block kept_guides
+        set restored {}
+        foreach name [lsort -unique $names] {
             if {[dict exists $kept_guides $name]} {
                 foreach guide [dict get $kept_guides $name] {
                     lassign $guide layer via_layer x_min y_min x_max y_max congested
@@ -168,11 +151,54 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} 
                         [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
                 }
                 dict unset kept_guides $name
+                lappend restored $name
             }
         }
-        puts "eco: router stopped on [llength $blocked] kept nets, wires of [take_up $blocked] taken up"
+        return [take_up $restored]
     }
-    set violations [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"] "violation type:*"]]
+
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -droute_end_iter $eco_route_iterations -output_drc $build/reports/5_3_eco_drc.rpt \
+                -drc_report_iter_step 5 -save_guide_updates -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {$failed} {
+            set blocked {}
+            foreach line [split $route_log "\n"] {
+                if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" &&
+                        [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+                        lappend blocked [[[$inst findITerm $pin_name] getNet] getName]
+                    }
+                }
+            }
+            if {$attempt == 4 || [llength $blocked] == 0} {
+                error "eco routing failed: $message"
+            }
+            puts "eco: router stopped on [llength $blocked] kept nets, wires of [route_again $blocked] taken up"
+            continue
+        }
+        set report_lines [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"]
+        set violations [llength [lsearch -all $report_lines "violation type:*"]]
+        if {$violations == 0 || $attempt == 4} {
+            break
+        }
+        set crowded {}
+        foreach line [lsearch -all -inline $report_lines "*srcs:*"] {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend crowded $name
+            }
+        }
+        set taken [route_again $crowded]
+        if {$taken == 0} {
+            break
+        }
+        puts "eco: $violations violations left beside kept nets, wires of $taken of them taken up"
+    }
     puts "router violations after the eco: $violations"
     write_db $eco_db
     set repaired 1

@@ -23,6 +23,84 @@ read_sdc $model_sdc
 read_spef $build/6_final_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 
+# The block's view is for the chip. write_timing_model leaves out the SDC's derate, and its clock insertion
+# spans every sink of the tree, the slices' clock pins among them, so its input holds read up to 250 ps
+# off the flat run. Each input check is taken again from the derated paths, and each clock pin carries the
+# early and late arrival at the register that its port budgets count from. The slice's view keeps the
+# tool's figures, since the top's tree builder balances the slices by the span of their sinks.
+if {$level eq "parakeet_mlse"} {
+    set values {}
+    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
+    foreach port [get_ports -filter direction==input *] {
+        if {[get_full_name $port] in $clock_ports} {
+            continue
+        }
+        foreach clock [all_clocks] {
+            set related [get_full_name [lindex [$clock sources] 0]]
+            foreach edge {rise fall} {
+                foreach {delay type} {max setup_rising min hold_rising} {
+                    set end [lindex [find_timing_paths -${edge}_from $port -path_delay $delay -path_group [get_name $clock]] 0]
+                    if {$end eq "" || ![$end is_check]} {
+                        continue
+                    }
+                    set data [expr {[[$end path] arrival] - [[[$end path] start_path] arrival]}]
+                    set latency [$end target_clk_delay]
+                    set check [expr {$delay eq "max" ? $data - $latency : $latency - $data}]
+                    dict set values [get_full_name $port] $related $type ${edge}_constraint \
+                        [sta::time_sta_ui [expr {$check + [$end margin]}]]
+                }
+            }
+        }
+    }
+    foreach key [array names ::clock_arrival::chosen] {
+        set clock [lindex [split $key ,] 0]
+        set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+        set pin [get_full_name [lindex [[sta::find_clock $clock] sources] 0]]
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                dict for {path_key time} [::clock_arrival::edges $vertex $edge $side] {
+                    if {[lindex $path_key 0] eq $clock} {
+                        dict set values $pin "" ${side}_clock_tree_path cell_$edge [sta::time_sta_ui $time]
+                    }
+                }
+            }
+        }
+    }
+
+    set model $build/${level}_$corner.lib
+    set file [open $model]
+    set lines [split [read $file] \n]
+    close $file
+    set output {}
+    set edited 0
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    foreach line $lines {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        }
+        regexp {related_pin : "([^"]+)"} $line -> related
+        regexp {timing_type : (\w+)} $line -> type
+        regexp {^\s*(\w+)\(scalar\)} $line -> table
+        if {[regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail] && [dict exists $values $pin $related $type $table]} {
+            set line $head[format %.5f [dict get $values $pin $related $type $table]]$tail
+            incr edited
+        }
+        lappend output $line
+    }
+    if {$edited == 0} {
+        error "$model: no check or clock tree path found to take again"
+    }
+    set file [open $model w]
+    puts -nonewline $file [join $output \n]
+    close $file
+    puts "$model: $edited values taken from the derated paths and the budget reference"
+}
+
 set report [open $build/6_final_$corner.rpt w]
 puts $report "$level routed, extracted at $corner, functional constraints without driving cells"
 foreach delay {max min} {

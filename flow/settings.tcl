@@ -165,12 +165,14 @@ set clock_balance_stages 40
 set clock_leaf_slew 45.0
 set clock_leaf_tolerance 8.0
 set clock_leaf_rounds 4
-set clock_leaf_fanout 6
 set scan_leaf_strip 20.0
 
 # routing
 set routing_adjustment 0.25
 set route_iterations 64
+# the first routing converged in four iterations; an ECO round that has not is helped by rerouting the
+# kept nets beside its violations, not by more iterations
+set eco_route_iterations 5
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # checkpoints

@@ -329,6 +329,38 @@ foreach delay {max min} {
     }
 }
 
+# slack by port group, from its input ports and to its output ports. The figures are reported only and
+# take no part in the verdict. Scan ports are timed in scan_shift, the other groups in func.
+proc port_worst {inputs outputs delay} {
+    set worst {}
+    set port -
+    foreach {key ports} [list -from $inputs -to $outputs] {
+        if {![llength $ports]} {
+            continue
+        }
+        foreach end [find_timing_paths $key $ports -path_delay $delay] {
+            if {$worst eq "" || [$end slack] < $worst} {
+                set worst [$end slack]
+                set pin [get_property $end [expr {$key eq "-from" ? "startpoint" : "endpoint"}]]
+                set port [get_full_name $pin]
+            }
+        }
+    }
+    return [list [ps $worst] $port]
+}
+
+set groups $port_groups
+if {$mode eq "scan_shift"} {
+    set groups {scan {scan_in* scan_out*}}
+}
+set port_rows {}
+foreach {group patterns} $groups {
+    set inputs [get_ports -quiet -filter direction==input $patterns]
+    set outputs [get_ports -quiet -filter direction==output $patterns]
+    lappend port_rows [list $group [llength $inputs] [llength $outputs] \
+        {*}[port_worst $inputs $outputs max] {*}[port_worst $inputs $outputs min]]
+}
+
 # report
 set report [open $report_file w]
 puts $report "$name"
@@ -360,12 +392,29 @@ if {!$clean} {
     puts $report [string trim $setup_text]
 }
 puts $report ""
+puts $report "port groups in $mode at $corner, worst slack from the inputs and to the outputs"
+puts $report [format "%-12s %7s %7s %10s %-20s %10s %-20s" "group" "inputs" "outputs" "setup WNS" "at" "hold WNS" "at"]
+foreach row $port_rows {
+    puts $report [format "%-12s %7s %7s %10s %-20s %10s %-20s" {*}$row]
+}
+puts $report ""
 close $report
 
 sta::redirect_file_append_begin $report_file
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin
-    sta::report_line "port budgets of $clock against $pin"
+    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+    set latency {}
+    foreach side {min max} {
+        set time {}
+        dict for {path_key seconds} [::clock_arrival::edges $vertex rise $side] {
+            if {[lindex $path_key 0] eq $clock && [lindex $path_key 2] eq "rise"} {
+                set time $seconds
+            }
+        }
+        lappend latency [ps $time]
+    }
+    sta::report_line "port budgets of $clock against $pin, latency early [lindex $latency 0] late [lindex $latency 1] ps"
 }
 sta::report_line ""
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
