@@ -184,9 +184,10 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} 
         }
         set report_lines [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"]
         set violations [llength [lsearch -all $report_lines "violation type:*"]]
-        if {$violations == 0 || $attempt == 4} {
+        if {$violations == 0 || $attempt == 4 || [info exists previous] && $violations >= $previous} {
             break
         }
+        set previous $violations
         set crowded {}
         foreach line [lsearch -all -inline $report_lines "*srcs:*"] {
             foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -199,6 +200,9 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} 
         }
         puts "eco: $violations violations left beside kept nets, wires of $taken of them taken up"
     }
+    # The router holds the tree's nets to their non-default rule (double spacing), which sign-off does not:
+    # in the first trial 59 such markers beside kept clock wires stayed through a second round, and
+    # sign-off's routing check found no violation.
     puts "router violations after the eco: $violations"
     write_db $eco_db
     set repaired 1
