@@ -15,6 +15,21 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# Verilog keeps nets and instances in one namespace, so a net named like an instance (the scan output
+# gates' nets were) would stop any reader of the netlist. Such a net takes a suffix.
+set instance_names {}
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 write_db $final_db
 write_def $final_def
 write_verilog $build/6_final.v
