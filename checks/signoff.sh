@@ -33,12 +33,17 @@ step signoff_mlse_slice signoff_level mlse_slice &
 slice_signoff=$!
 step top_flow make top-final-views
 wait $slice_signoff
-step signoff_parakeet_mlse signoff_level parakeet_mlse
 
-# the project's own checks
+# the top's sign-off, and beside it the own checks that read only the final netlists and layouts
+step signoff_parakeet_mlse signoff_level parakeet_mlse &
+top_signoff=$!
+step scan_flush make -C checks/scan_flush slice top bad &
+scan_flush=$!
 step layout make check-layout
-step scan_flush make -C checks/scan_flush slice top bad
 step reset_four_state make -C checks/reset_four_state rtl netlist bad
+wait $top_signoff $scan_flush
+
+# the checks that read the sign-off runs' parasitics and IR results
 step flat_timing make -C checks/flat_timing all bad
 step ir_instances make -C checks/ir_instances report bad
 
