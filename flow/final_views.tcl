@@ -9,6 +9,11 @@ set file [open $sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $text {} text
+
+# The scan outputs are ANDed with scan_en, so with scan_en held low the view would have no arc to them and
+# the top would find them unconstrained in both modes (16 slice scan outputs in run C). The view
+# is written with the test pins free, so that it carries the shift paths too.
+regsub -all -line {^set_case_analysis .*$} $text {} text
 set model_sdc $build/views_$corner.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $text

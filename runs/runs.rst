@@ -109,3 +109,13 @@ not give yet.
      - 0
      - 0
      - 3,763.0
+   * - 2026-12-24-closure.rst, run C
+     - c8fd93d, 4271279
+     - both, sign-off
+     - top SIGNOFF FAIL (4 checks), slice SIGNOFF PASS
+     - top +27.5, slice +227.2
+     - 0
+     - top +4.7, slice +6.8
+     - 0
+     - 0
+     - top 3,398.0, slice 3,929.3
