@@ -701,6 +701,46 @@ proc location_of {inst} {
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# In func, scan_in keeps its input delay, so the first flop of a chain is a port register and sign-off holds
+# its clock to the mean like any other. The walk's cut may land on a late leaf (a head 65 ps late failed
+# port skew once routed), so the flop nearest the mean among the first few of the chain is taken to its head.
+proc early_head {order latencies mean} {
+    set best 0
+    set best_offset inf
+    for {set i 0} {$i < min([llength $order], $::scan_head_window)} {incr i} {
+        set pin [string map {\\ {}} [[lindex $order $i] getName]]/CLK
+        foreach clock [dict keys $latencies] {
+            if {[dict exists $latencies $clock $pin]} {
+                set offset [expr {abs([dict get $latencies $clock $pin] - $mean)}]
+                if {$offset < $best_offset} {
+                    set best $i
+                    set best_offset $offset
+                }
+            }
+        }
+    }
+    return [linsert [lreplace $order $best $best] 0 [lindex $order $best]]
+}
+
+proc chain_head_offsets {chains} {
+    set latencies [register_latencies]
+    set means [clock_means $latencies]
+    set lines {}
+    dict for {chain order} $chains {
+        set pin [string map {\\ {}} [[lindex $order 0] getName]]/CLK
+        dict for {clock pins} $latencies {
+            if {[dict exists $pins $pin]} {
+                lappend lines [format "chain %2d head %-50s %+6.1f ps against the %s mean" $chain $pin \
+                    [expr {[dict get $pins $pin] - [dict get $means $clock]}] $clock]
+            }
+        }
+    }
+    return $lines
+}
+
+set heads_before [chain_head_offsets $old_chains]
+set latencies [register_latencies]
+set means [clock_means $latencies]
 set new_chains {}
 foreach clock [lsort -unique [dict values $scan_chains]] {
     set ports {}
@@ -765,6 +805,7 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
     set chain_count [llength $ports]
     for {set index 0} {$index < $chain_count} {incr index} {
         set order [lrange $walk [expr {$index * $count / $chain_count}] [expr {($index + 1) * $count / $chain_count - 1}]]
+        set order [early_head $order $latencies [dict get $means $clock]]
         if {[ends_on_synchronizer $order]} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
         }
@@ -812,6 +853,7 @@ write_scan_chains $new_chains
 global_connect
 detailed_placement
 estimate_parasitics -placement
+set heads_after [chain_head_offsets $new_chains]
 
 repair_timing -setup -repair_tns 100
 set cells_before_hold [llength [$block getInsts]]
@@ -867,6 +909,10 @@ puts $report "before leaf balancing"
 puts $report [join [concat $spread_before $arrivals_before] "\n"]
 puts $report "after leaf balancing ($leaf_changes delay buffers) and port buffers ($port_moves leaves)"
 puts $report [join [concat $spread_after $arrivals_after] "\n"]
+puts $report "scan chain heads before restitching"
+puts $report [join $heads_before "\n"]
+puts $report "scan chain heads after"
+puts $report [join $heads_after "\n"]
 puts $report "hold buffers: $hold_buffers"
 
 # clock arrival at each slice's pin, to which the slice's own tree adds its insertion delay

@@ -166,6 +166,7 @@ set clock_leaf_slew 45.0
 set clock_leaf_tolerance 8.0
 set clock_leaf_rounds 4
 set scan_leaf_strip 20.0
+set scan_head_window 16
 
 # routing
 set routing_adjustment 0.25

@@ -72,6 +72,22 @@ def connect(lines, span, pin, net):
     lines[span[0]:span[1] + 1] = [text]
 
 
+def buffered(lines, net):
+    """The net and every net that buffers repeat it on, since repair may put buffers after the last flop."""
+    buffers = {}
+    text = "".join(lines)
+    for found in re.finditer(r"\bBUFx\w+\s+\S+\s*\(\s*\.A\((\\\S+ |[^()\s]+)\),\s*\.Y\((\\\S+ |[^()\s]+)\)\);", text):
+        buffers.setdefault(found.group(1), []).append(found.group(2))
+    nets = {net}
+    pending = [net]
+    while pending:
+        for output in buffers.get(pending.pop(), []):
+            if output not in nets:
+                nets.add(output)
+                pending.append(output)
+    return nets
+
+
 def mutate_netlist(arguments):
     with open(arguments.netlist) as file:
         lines = file.readlines()
@@ -94,9 +110,9 @@ def mutate_netlist(arguments):
         gate = f"scan_out_gate_{chain}"
         span = instance_of(lines, gate)
         text = "".join(lines[span[0]:span[1] + 1])
-        chain_net = net_of(lines, instance_of(lines, flops[-1]), "QN")
+        chain_nets = buffered(lines, net_of(lines, instance_of(lines, flops[-1]), "QN"))
         inputs = [pin for pin in re.findall(r"\.(\w+)\(", text) if pin != "Y"]
-        others = [pin for pin in inputs if net_of(lines, span, pin) != chain_net]
+        others = [pin for pin in inputs if net_of(lines, span, pin) not in chain_nets]
         if len(inputs) != 2 or len(others) != 1:
             sys.exit(f"bad_inputs: {gate} has inputs {inputs}, of which {len(inputs) - len(others)} on the last QN")
         connect(lines, span, others[0], "1'b1")
