@@ -342,15 +342,14 @@ handoff-bad:
 # setup and hold at the pins of the block's timing models alone, by port group, and the clock insertion that
 # they carry; one session a corner, summaries in build/model_ports/REPORT
 .PHONY: model-ports
-MODEL_PORTS_SDC ?= constraints/$(TOP).func.sdc
 
 model-ports:
 	@mkdir -p build/model_ports
-	@for corner in SS TT FF; do \
-	    LEVEL=$(TOP) CORNER=$$corner SDC=$(MODEL_PORTS_SDC) OUT=build/model_ports \
-	        sta -no_init -no_splash -threads 4 -exit flow/model_ports.tcl > build/model_ports/$$corner.log 2>&1; \
-	    grep -q "^model $(TOP) $$corner: report in" build/model_ports/$$corner.log \
-	        || { tail -n 20 build/model_ports/$$corner.log; echo "model $(TOP) $$corner: no report"; exit 1; }; \
-	done
-	@cat build/model_ports/SS.rpt build/model_ports/TT.rpt build/model_ports/FF.rpt > build/model_ports/REPORT
+	@for mode in func scan_shift; do for corner in SS TT FF; do \
+	    LEVEL=$(TOP) CORNER=$$corner MODE=$$mode SDC=constraints/$(TOP).$$mode.sdc OUT=build/model_ports \
+	        sta -no_init -no_splash -threads 4 -exit flow/model_ports.tcl > build/model_ports/$${corner}_$$mode.log 2>&1; \
+	    grep -q "^model $(TOP) $$corner $$mode: report in" build/model_ports/$${corner}_$$mode.log \
+	        || { tail -n 20 build/model_ports/$${corner}_$$mode.log; echo "model $(TOP) $$corner $$mode: no report"; exit 1; }; \
+	done; done
+	@cat $(foreach mode,func scan_shift,$(foreach corner,SS TT FF,build/model_ports/$(corner)_$(mode).rpt)) > build/model_ports/REPORT
 	@echo "model-ports: build/model_ports/REPORT"

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$build/${level}_$corner.lib"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc}]
 set out $::env(OUT)
@@ -123,8 +124,13 @@ proc port_worst {inputs outputs delay} {
     return [list [ps $worst] $port]
 }
 
+# scan ports are timed in scan_shift, the other groups in func, as in the flat run
+set groups $port_groups
+if {$mode eq "scan_shift"} {
+    set groups {scan {scan_in* scan_out*}}
+}
 set rows {}
-foreach {group patterns} $port_groups {
+foreach {group patterns} $groups {
     set inputs [get_ports -quiet -filter direction==input $patterns]
     set outputs [get_ports -quiet -filter direction==output $patterns]
     lappend rows [list $group [llength $inputs] [llength $outputs] \
@@ -132,8 +138,8 @@ foreach {group patterns} $port_groups {
 }
 
 # report
-set report [open $out/$corner.rpt w]
-puts $report "model $level $corner func"
+set report [open $out/${corner}_$mode.rpt w]
+puts $report "model $level $corner $mode"
 puts $report ""
 puts $report "model      $model"
 puts $report "sdc        $sdc_file"
@@ -150,18 +156,17 @@ foreach clock {clk ctrl_clk} {
     }
 }
 puts $report ""
-puts $report "port groups at the model's pins in func at $corner, worst slack from the inputs and to the outputs"
+puts $report "port groups at the model's pins in $mode at $corner, worst slack from the inputs and to the outputs"
 puts $report [format "%-12s %7s %7s %10s %-20s %10s %-20s" "group" "inputs" "outputs" "setup WNS" "at" "hold WNS" "at"]
 foreach row $rows {
     puts $report [format "%-12s %7s %7s %10s %-20s %10s %-20s" {*}$row]
 }
-puts $report "scan ports are not timed here, because final_views.tcl writes the models in func alone"
 puts $report ""
 close $report
 
-sta::redirect_file_begin $out/${corner}_paths.rpt
+sta::redirect_file_begin $out/${corner}_${mode}_paths.rpt
 report_clock_latency -include_internal_latency -digits 1
-foreach {group patterns} $port_groups {
+foreach {group patterns} $groups {
     foreach {key direction} {-from input -to output} {
         set ports [get_ports -quiet -filter direction==$direction $patterns]
         if {[llength $ports]} {
@@ -170,4 +175,4 @@ foreach {group patterns} $port_groups {
     }
 }
 sta::redirect_file_end
-puts "model $level $corner: report in $out/$corner.rpt, paths in $out/${corner}_paths.rpt"
+puts "model $level $corner $mode: report in $out/${corner}_$mode.rpt, paths in $out/${corner}_${mode}_paths.rpt"
