@@ -214,6 +214,12 @@ share a leaf, so a shift path sees almost no skew and needs no hold buffer.
 The buffers that the placement's repair had put on the old shift paths and
 that lose every load are removed.
 
+In the functional mode ``scan_in`` keeps its input delay, so the first flop
+of every chain is a port register, whose clock arrival sign-off holds to
+within 5% of the period of the mean. Of the first 16 flops of each chain,
+the one whose arrival is nearest the mean is therefore taken to the head of
+the chain. 4_cts.rpt lists each head's offset before and after.
+
 Every flop is clocked by the rising edge of ``clk``, directly or through
 one of the eight clock gates, whose test enable is ``scan_en``. The chains
 therefore need no lockup latches, and the slice has no synchronizer that a

@@ -10,12 +10,9 @@ from the chip, and it is powered from bumps over its own area. The ports
 and the register map are specified in :doc:`interface`, and the outline in
 :doc:`floorplan`.
 
-Measured figures below name the run that gave them. Run A and run B are
-the two clean runs of ``make signoff`` in runs/2026-12-24-signoff.rst,
-whose top flow is that of commit 5dee945 and whose top views are
-identical. That layout still has 20 scan chains. Figures marked planned
-belong to the 22-chain layout described here, and they are replaced by
-measured ones from the release run.
+Measured figures below are those of run D (runs/2026-12-24-release.rst),
+the clean ``make signoff`` of commit fcc37be that is release 1.0, unless a
+figure names another run. The hand-off folder is built from that run.
 
 Clocks
 ------
@@ -56,29 +53,38 @@ allowance between the two ports.
 The clock pins lie under slice 2, near the middle of the south edge, and
 each clock has its own tree inside the block. The chip balances its trees
 against the insertion delay that the block's Liberty view gives on each
-clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). The
-figures of run A are below, for the rising edge. The clock trees change
-with the next run, so they are replaced by the release run's.
+clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). Each view
+gives the early and the late arrival, with the 5% derate, at the register
+from which the port budgets count, which is the register nearest the mean
+arrival. The rising-edge figures are below, for the views of release 1.0
+and for the views that the corrected script writes from the same routed
+database (see Timing model against flat timing).
 
 .. list-table::
    :header-rows: 1
 
-   * - clock pin, run A
+   * - clock pin, insertion in the view
      - SS
      - TT
      - FF
-   * - ``clk``, earliest to latest sink
-     - 117 to 483 ps
-     - 92 to 374 ps
-     - 78 to 313 ps
-   * - ``ctrl_clk``, earliest to latest sink
-     - 439 to 452 ps
-     - 326 to 335 ps
-     - 259 to 266 ps
+   * - ``clk``, early to late, release views
+     - 384.7 to 448.5 ps
+     - 270.0 to 312.8 ps
+     - 219.8 to 253.7 ps
+   * - ``clk``, early to late, corrected views
+     - 361.2 to 420.1 ps
+     - 274.1 to 319.3 ps
+     - 227.3 to 260.8 ps
+   * - ``ctrl_clk``, early to late, both
+     - 370.1 to 419.5 ps
+     - 275.5 to 311.2 ps
+     - 218.8 to 246.7 ps
 
-The port budgets below count from the mean clock arrival at the block's own
-registers, not from the clock pin. In the flat timing of run A that
-arrival is 475 ps after the ``clk`` pin at SS and 356 ps at TT.
+The mean clock arrival at the block's registers, against which the port
+budgets count, is 413.3 ps after the ``clk`` pin at SS, 310.6 ps at TT and
+253.7 ps at FF, and 415.4, 305.4 and 240.7 ps after the ``ctrl_clk`` pin
+(the top's sign-off). The block's own ``clk`` registers spread over
+92.0 ps at SS.
 
 Resets
 ------
@@ -233,94 +239,106 @@ Timing model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's Liberty views turn these budgets into constraints at its pins.
-The table compares them, port group by port group, with the flat timing of
-the block and its four slices against the same SDC. For inputs the
-Liberty figures are the setup constraint at SS and the hold constraint at
-FF, for outputs the clock-to-output delay at the SDC load, latest at SS
-and earliest at FF, each the worst over the group and measured from the
-clock pin. The flat figures are the worst setup slack at SS and hold slack
-at FF of the group's paths. The release run gives every figure of the
-table. The Liberty columns below are run A's (run B's views are
-identical), and a flat figure is filled only where run A's flat timing
-report names a path of that group as the worst of its clock.
+Input pins carry setup and hold constraints taken from the derated paths,
+and output pins carry clock-to-output arcs over the load. The views are
+written with the test pins free, so they also carry the shift paths. The
+input constraints and the clock insertion contain the block's 5% derate.
+The clock-to-output arcs are as the timer writes them, without it, and
+take the derate that the chip's timing applies to cell delays, as the
+comparison below does.
+
+The table compares the views with the flat timing of the block and its
+four slices against the same SDC, port group by port group. The view's
+figures are the slack at the view's pins when the SDC's port delays are
+placed on the view, counted from its clock insertion (``make model-ports``,
+build/model_ports/REPORT), and the flat figures are the worst slack of the
+same group's paths (checks/flat_timing). The functional groups are timed
+in ``func`` and the scan ports in ``scan_shift``, setup at SS and hold at
+FF, each with the port of its worst path. Every figure is from run D's
+routed databases. The release views are those of release 1.0 (commit
+fcc37be). The corrected views were written from the same databases by
+flow/final_views.tcl as corrected after the release, and are not yet part
+of a clean run or a hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 13 13 24
+   :widths: 22 13 13 13 13 13 13
 
-   * - port group, run A
-     - Liberty, SS
-     - Liberty, FF
-     - flat setup, SS
-     - flat hold, FF
-     - insertion delay in the model, SS
+   * - port group, run D
+     - setup SS, release views
+     - setup SS, corrected views
+     - setup SS, flat
+     - hold FF, release views
+     - hold FF, corrected views
+     - hold FF, flat
    * - samples, ``s_axis_tdata`` in
-     - setup -141 ps
-     - hold 219 ps
-     - release run
-     - -2.3 ps (``s_axis_tdata[1]``)
-     - ``clk`` 117 to 483 ps
-   * - handshakes in, ``s_axis_tvalid``, ``m_axis_tready``
-     - setup 94 ps
-     - hold 190 ps
-     - +35.8 ps (``m_axis_tready``)
-     - release run
-     - ``clk`` 117 to 483 ps
-   * - handshakes out, ``s_axis_tready``, ``m_axis_tvalid``
-     - delay 589 ps
-     - delay 325 ps
-     - release run
-     - release run
-     - ``clk`` 117 to 483 ps
+     - +377.7
+     - +399.5
+     - +398.2
+     - +0.5
+     - +10.5
+     - +8.1
+   * - handshakes, ``s_axis_tvalid`` and ``m_axis_tready`` in,
+       ``s_axis_tready`` and ``m_axis_tvalid`` out
+     - +14.1
+     - +36.8
+     - +33.1
+     - +9.6
+     - +19.0
+     - +17.6
    * - decisions, ``m_axis_tdata`` out
-     - delay 637 ps
-     - delay 324 ps
-     - release run
-     - release run
-     - ``clk`` 117 to 483 ps
-   * - AXI4-Lite in
-     - setup 68 ps
-     - hold 198 ps
-     - release run
-     - release run
-     - ``ctrl_clk`` 439 to 452 ps
-   * - AXI4-Lite out
-     - delay 702 ps
-     - delay 323 ps
-     - release run
-     - release run
-     - ``ctrl_clk`` 439 to 452 ps
-   * - scan in, ``clk`` chains
-     - setup 10 ps
-     - hold 188 ps
-     - release run
-     - release run
-     - ``clk`` 117 to 483 ps
-   * - scan in, ``ctrl_clk`` chain
-     - setup -276 ps
-     - hold 202 ps
-     - release run
-     - +24.0 ps (``scan_in[19]``)
-     - ``ctrl_clk`` 439 to 452 ps
-   * - scan out, ``clk`` chains
-     - delay 783 ps
-     - delay 285 ps
-     - release run
-     - release run
-     - ``clk`` 117 to 483 ps
-   * - scan out, ``ctrl_clk`` chain
-     - delay 656 ps
-     - delay 371 ps
-     - release run
-     - release run
-     - ``ctrl_clk`` 439 to 452 ps
+     - +377.4
+     - +349.0
+     - +351.0
+     - +79.2
+     - +71.7
+     - +60.1
+   * - AXI4-Lite, ``s_axil_*``
+     - +806.3
+     - +799.7
+     - +799.9
+     - +9.2
+     - +11.6
+     - +10.7
+   * - scan, ``scan_in`` and ``scan_out`` in ``scan_shift``
+     - +7478.6
+     - +7495.6
+     - +7464.5
+     - +0.5
+     - +15.3
+     - +10.0
 
-The hold constraints at the input pins are large (188 to 219 ps at FF)
-because the port registers are clocked well after the clock pin. The chip
-must hold each input that long after the clock edge at the block's pin,
-which the budget's minimum delay of 0 from the registers' mean arrival
-expresses. Run A's flat hold miss of 2.3 ps at ``s_axis_tdata[1]`` is the
-open hold item of the top's sign-off.
+Figures are in ps. The worst ports are ``s_axis_tdata[11]`` (setup) and
+``s_axis_tdata[0]`` (hold) for the samples, ``m_axis_tready`` for the
+handshakes, ``m_axis_tdata[18]`` (setup) and ``m_axis_tdata[15]`` (hold,
+``[16]`` at SS) for the decisions, ``s_axil_awvalid`` for AXI4-Lite and
+``scan_in[2]`` and ``scan_in[20]`` for the scan ports.
+
+The release views differ from flat timing by up to 28 ps, for two causes
+in the script that writes them. The SDC picks its reference register, the
+one nearest the mean clock arrival, when it is read, and the script read
+it before the timer had the extracted parasitics, so the release views
+count from a register 28 ps later at SS (``even_data[47]`` at 448.5 ps
+late, against 420.1 ps at ``u_decision_buffer.next_valid``, the register
+that sign-off and the corrected session pick). The script also dropped
+the driving cell of every input, where only the clock ports' must go, so
+the data inputs saw an ideal edge. With both corrected, the views agree
+with flat timing within 4 ps in setup at every group but the scan ports,
+which have 7.5 ns to spare, and within 2.5 ps in hold at the samples,
+handshakes and AXI4-Lite. The decisions' hold still reads 11.6 ps better in
+the views than flat, and the scan inputs' 5.3 ps, without a cause found.
+The chip should use the corrected views once a release carries them, and
+until then allow 26 ps of extra setup margin and 19 ps of extra hold margin
+on the decision outputs, where the release views are the less pessimistic.
+
+The hold constraints at the input pins are large (172 to 211 ps at FF on
+``s_axis_tdata``) because the port registers are clocked well after the
+clock pin. The chip must hold each input that long after the clock edge at
+the block's pin, which the budget's minimum delay of 0 from the registers'
+mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.5 ns
+at SS, because it reaches every scan flop and clock gate, so it must be
+static in functional operation and settle within the tester's period in
+scan test.
 
 Pin order
 ---------
@@ -364,9 +382,44 @@ The test group holds ``scan_en`` and ``test_mode``, then ``scan_in[0]`` to
 ``scan_in[21]`` and then ``scan_out[0]`` to ``scan_out[21]``. The 22-chain
 layout adds four pins to it, ``scan_in[20]`` and ``scan_in[21]`` after
 ``scan_in[19]`` and ``scan_out[20]`` and ``scan_out[21]`` at the east end
-of the edge, so every other group keeps its order. The pins east of
-``clk`` are spread over the same length, so their positions move slightly
-with the next run (planned).
+of the edge, so every other group keeps its order.
+
+The routed pin positions are in ``pin_order.tsv`` of the hand-off, written
+from the routed database and compared there with flow/parakeet_mlse.pins.
+In run D the groups span the south edge as follows, measured from the
+block's west edge to the pins' centres, all on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - from x
+     - to x
+   * - sample lanes
+     - 64
+     - 2.076 um
+     - 136.284 um
+   * - handshakes
+     - 4
+     - 138.396 um
+     - 144.828 um
+   * - decisions
+     - 32
+     - 146.940 um
+     - 212.988 um
+   * - clocks and resets
+     - 4
+     - 213.996 um (``clk``)
+     - 216.540 um
+   * - control
+     - 112
+     - 217.308 um
+     - 303.948 um
+   * - test
+     - 46
+     - 304.716 um
+     - 339.852 um
 
 Power
 -----
@@ -436,16 +489,16 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run A the
-block draws 73.1 mW at TT on that workload, about 104 mA on each rail at
-0.7 V, of which 14.3 mW in each slice. The SRAM figures are estimates, so
+eleven macros) to the power that their Liberty views give. In run D the
+block draws 72.96 mW at TT on that workload, about 104 mA on each rail at
+0.7 V and 130 mA at 1.25 times, of which 14.28 mW in each slice. The SRAM figures are estimates, so
 this figure is an estimate too.
 
 Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run A's figures (runs/2026-12-24-signoff.rst).
+run D's figures.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +507,7 @@ run A's figures (runs/2026-12-24-signoff.rst).
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run A, worst rail at peak power
+     - run D, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -462,7 +515,7 @@ run A's figures (runs/2026-12-24-signoff.rst).
    * - top grid, from the bumps to the slice pins and the strip's cells
      - 1.9% (13.3 mV)
      - 2.375% (16.6 mV)
-     - 1.41% (9.9 mV, VSS)
+     - 1.38% (9.67 mV, VDD)
    * - total at the worst slice instance
      - 2.4% (16.8 mV)
      - 3.0% (21 mV)
@@ -472,19 +525,40 @@ Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run A stays 6.5 mV (0.93% of 0.7 V) inside the block's limit.
-That margin is a measured one and will change with the next run. The IR
-maps per rail, for the top and for each slice instance, come with the
-hand-off.
+instance of run D stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
+which is what the block leaves to the chip's grid if the chip's share is
+counted against the same 3%. The IR maps per rail, for the top and for
+each slice instance, and the per-instance table come with the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail, run D, at 1.25 times peak power
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+     - strip
+   * - VDD, top grid plus slice grid
+     - 2.05%
+     - 1.97%
+     - 2.01%
+     - 2.07%
+     - 1.73%
+   * - VSS, top grid plus slice grid
+     - 1.87%
+     - 1.74%
+     - 1.59%
+     - 1.85%
+     - 1.70%
 
 Scan
 ----
 
 Full scan uses 22 chains of ASAP7 SDFH scan flops, stitched after
-placement. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and each
-chain stays in one clock domain, so no chain needs a lockup latch. The
-lengths of chains 16 to 21 are planned, and the release run gives the
-measured ones.
+placement and again by clock leaf after the clock tree. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and each chain stays in one clock
+domain, so no chain needs a lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -497,15 +571,15 @@ measured ones.
    * - 4s to 4s+3
      - ``clk``
      - slice s (``u_slice0`` to ``u_slice3``, west to east)
-     - 756 or 757 (run A)
+     - 756, 756, 756 and 757
    * - 16 to 20
      - ``clk``
-     - top strip, the top's ``clk`` flops (3,597 in run A)
-     - about 720 (planned)
+     - top strip, the top's 3,597 ``clk`` flops
+     - 719, 719, 720, 719 and 720
    * - 21
      - ``ctrl_clk``
      - top strip
-     - 65 (planned, as in run A)
+     - 65
 
 In scan shift ``scan_en`` and ``test_mode`` are high and the tester's
 100 MHz clock drives both clock ports. ``scan_en`` is also the test enable
@@ -513,17 +587,16 @@ of every clock gate, so gated registers shift as well. ``test_mode``
 bypasses the reset synchronizers, so the tester controls the internal
 resets from the reset pins. In functional operation both pins must be held
 low. The longest chain is a slice chain of 757 flops, so a full load takes
-757 shift cycles, 7.6 us at 100 MHz (run A's top chains of 1,199 flops
-took 12 us). Each stage inverts, so a chain of N flops returns its input
+757 shift cycles, 7.6 us at 100 MHz. Each stage inverts, so a chain of N flops returns its input
 on ``scan_out`` N clocks later, inverted when N is odd. The chain order,
 with the inversion of every flop, comes with the netlist in the
 scan-chain file of each level.
 
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
-specifies, so the scan outputs are constant in functional operation. This
-is planned for the next run. In run A
-``scan_out[15:0]`` stayed unknown in functional operation, because each
-slice chain ends on a flop without a reset.
+specifies, so the scan outputs are constant in functional operation. The
+four-state reset check shows every scan output known after reset on the
+final netlists of run D, and the scan flush shifts every chain of both
+netlists.
 
 Memory BIST
 -----------
@@ -542,8 +615,8 @@ BIST ends the datapath restarts as after a core reset, so the sample stream
 begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values, and the fail bits stay until the next
 start or core reset. Software should poll ``DONE`` and then check that the
-fail bits are zero. In run B (slice) and run A (top) BIST passed in the
-gate-level simulation of both levels' final netlists.
+fail bits are zero. In run D BIST passed in the gate-level simulation of
+both levels' final netlists.
 
 Hand-off files
 --------------
@@ -658,9 +731,7 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-So far the target has been run only on the routed databases of an earlier
-revision with 20 scan chains. It failed there, as it must, on the pin
-order (``scan_in[21:20]`` and ``scan_out[21:20]`` missing), on the
-constraints, which name those ports, on the run check, because the
-checkout has changed since that sign-off run, and on the IR outputs, which
-that run did not produce for the top.
+Release 1.0 was handed off from run D: on the checkout of commit fcc37be
+after its ``make signoff``, every step of ``make handoff`` passed, and the
+manifest names that commit with runs/signoff.csv changed, which is the
+run's own record.

@@ -119,3 +119,13 @@ not give yet.
      - 0
      - 0
      - top 3,398.0, slice 3,929.3
+   * - 2026-12-24-release.rst, run D (release 1.0)
+     - fcc37be
+     - both, clean ``make signoff``
+     - SIGNOFF PASS at both levels, every own check passes
+     - top +33.1, slice +234.0
+     - 0
+     - top +3.3, slice +7.0
+     - 0
+     - 0
+     - top 3,398.5, slice 3,929.4

@@ -1,15 +1,30 @@
 name,figure,value
 mlse_slice,bench_cycles,4674
 mlse_slice,bench_symbols_per_cycle,3.5
-mlse_slice,cell_area_um2,3929.3
+mlse_slice,cell_area_um2,3929.44
 mlse_slice,core_area_um2,8432.14
 mlse_slice,die_area_um2,8843.18
 mlse_slice,excepted_endpoints,0
 mlse_slice,exceptions,4
-mlse_slice,hold_slack_ns,0.006808
+mlse_slice,hold_slack_ns,0.007024
 mlse_slice,period_ns,1.25
-mlse_slice,power_mw,14.2773
-mlse_slice,setup_slack_ns,0.22722
+mlse_slice,power_mw,14.2772
+mlse_slice,setup_slack_ns,0.233951
 mlse_slice,synth_cells,29816
 mlse_slice,timed_endpoints,12304
-mlse_slice,wire_length_um,126294
+mlse_slice,wire_length_um,126276
+parakeet_mlse,bench_cycles,4674
+parakeet_mlse,bench_symbols_per_cycle,3.5
+parakeet_mlse,cell_area_um2,3398.48
+parakeet_mlse,core_area_um2,57335.8
+parakeet_mlse,die_area_um2,58457.4
+parakeet_mlse,excepted_endpoints,7342
+parakeet_mlse,exceptions,10
+parakeet_mlse,hold_slack_ns,0.003343
+parakeet_mlse,max_delays_ns,13.75
+parakeet_mlse,period_ns,1.25
+parakeet_mlse,power_mw,72.9582
+parakeet_mlse,setup_slack_ns,0.033102
+parakeet_mlse,synth_cells,24748
+parakeet_mlse,timed_endpoints,15702
+parakeet_mlse,wire_length_um,151696
