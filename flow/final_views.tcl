@@ -4,11 +4,14 @@ load_checkpoint $final_db $corner
 set_thread_count $late_threads
 
 # write_timing_model counts the clock port's driving cell into every arc, so the view is written from a
-# copy of the SDC without set_driving_cell
+# copy of the SDC whose driving cell leaves the clock ports out. The data inputs keep theirs: without it
+# run D's views read their setup about 8 ps better than flat timing.
 set file [open $sdc]
 set text [read $file]
 close $file
-regsub -all -line {^set_driving_cell .*$} $text {} text
+if {[regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text] == 0} {
+    error "$sdc: no set_driving_cell on all_inputs to keep off the clock ports"
+}
 
 # The scan outputs are ANDed with scan_en, so with scan_en held low the view would have no arc to them and
 # the top would find them unconstrained in both modes (16 slice scan outputs in run C). The view
@@ -19,10 +22,13 @@ set file [open $model_sdc w]
 puts -nonewline $file $text
 close $file
 
-# the SDC places the port delays at the tree's mean arrival, so the parasitics come first. They are read
-# again after it, because a load set after the parasitics is timed wrongly until then.
+# The SDC places the port delays at the register nearest the tree's mean arrival, so the parasitics come
+# first. The timer does not see the extractor's parasitics until they are read back: without them the
+# views of run D counted from a register 28 ps later than sign-off's. They are read again after the SDC,
+# because a load set after the parasitics is timed wrongly until then.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_$corner.spef
+read_spef $build/6_final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 read_spef $build/6_final_$corner.spef
@@ -107,7 +113,7 @@ if {$level eq "parakeet_mlse"} {
 }
 
 set report [open $build/6_final_$corner.rpt w]
-puts $report "$level routed, extracted at $corner, functional constraints without driving cells"
+puts $report "$level routed, extracted at $corner, functional constraints, no driving cell on the clock ports"
 foreach delay {max min} {
     set worst [[lindex [find_timing_paths -path_delay $delay] 0] slack]
     puts $report [format "%s WNS %.1f ps" [expr {$delay eq "max" ? "setup" : "hold "}] [sta::time_sta_ui $worst]]
