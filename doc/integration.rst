@@ -658,7 +658,9 @@ records every file in a manifest.
      - Liberty
      - the block's timing models for chip timing, one per corner, each
        written with that corner alone. They leave out the driver of the
-       clock ports, which the chip's timing adds.
+       clock ports, which the chip's timing adds. Release 1.0's views
+       leave out every input's driver and count from a later reference
+       register, as described under Timing model against flat timing.
    * - ``lib/mlse_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Liberty
      - the slice's timing models, on which the block was timed

@@ -74,16 +74,17 @@ Open:
 - Release 1.0's Liberty views of the block differ from the flat run by up
   to 28 ps at some port groups, because flow/final_views.tcl picked its
   budget reference before reading the parasitics and dropped the data
-  inputs' driving cell. The script is corrected after the release, and views
-  written by it from run D's databases agree with flat timing within 4 ps in setup, and in hold except at the decision
-  outputs (11.6 ps) and the scan inputs (5.3 ps). No clean run or hand-off
+  inputs' driving cell. The script is corrected after the release, and
+  views written by it from run D's databases agree with flat timing within
+  4 ps in setup, and in hold except at the decision outputs (11.6 ps) and
+  the scan inputs (5.3 ps). No clean run or hand-off
   carries the corrected views yet, and the next `make signoff` rebuilds the
   top on the slice views that it changes (doc/integration.rst,
   runs/2026-12-24-release.rst).
 - The thinnest margins are hold at FF at the top (+3.3 ps, on the shift
   path from `tap_h2[3]` to `reg_rdata[19]`, timed in both modes) and the
-  port skew of chain 17's head (38.8 ps against 62.5). Both pass, and a layout change can
-  move either.
+  port skew of chain 17's head (38.8 ps against 62.5). Both pass, and a
+  layout change can move either.
 - The spread of the top's `clk` registers (92.0 ps at SS routed, 97.5 ps
   after the tree) was not narrowed further than run C's methods reach
   (runs/2026-12-24-closure.rst).
