@@ -54,7 +54,13 @@ if {$level eq "parakeet_mlse"} {
                     if {$end eq "" || ![$end is_check]} {
                         continue
                     }
-                    set data [expr {[[$end path] arrival] - [[[$end path] start_path] arrival]}]
+                    # The data delay counts from the first pin that the port drives. The arrival at
+                    # the port itself comes before the driving cell's delay, which the chip's own
+                    # driver gives at the model's pin: counted from the port, the views of run D read
+                    # the scan inputs' hold 5 ps better than flat timing.
+                    set points [get_property $end points]
+                    set first [lindex $points [expr {[llength $points] > 1 ? 1 : 0}]]
+                    set data [expr {[[$end path] arrival] - [sta::time_ui_sta [get_property $first arrival]]}]
                     set latency [$end target_clk_delay]
                     set check [expr {$delay eq "max" ? $data - $latency : $latency - $data}]
                     dict set values [get_full_name $port] $related $type ${edge}_constraint \
@@ -78,16 +84,63 @@ if {$level eq "parakeet_mlse"} {
         }
     }
 
+    # Each output has one clock-to-output arc, which the tool fills from the late path without derate, and
+    # the chip's derate then applies to it. The early path to a pin is shorter than the late one also
+    # without derate (12.8 ps at FF to m_axis_tdata[15] in run D), so the chip's hold check read the
+    # decision outputs of run D 11.6 ps (FF) to 25.6 ps (SS) later than the flat run did. A second
+    # library, read with read_liberty -min, carries the same arcs moved by the difference between the
+    # early and the late path to the pin without derate, edge by edge.
+    unset_timing_derate
+    set shifts {}
+    foreach port [get_ports -filter direction==output *] {
+        foreach clock [all_clocks] {
+            set related [get_full_name [lindex [$clock sources] 0]]
+            foreach edge {rise fall} {
+                set delays {}
+                foreach delay {max min} {
+                    set end [lindex [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay] 0]
+                    if {$end eq "" || ![$end is_output_delay]} {
+                        break
+                    }
+                    # both clocks launch at their first rising edge, at 0, so the arrival is the arc's delay
+                    lappend delays [$end data_arrival_time]
+                }
+                if {[llength $delays] == 2} {
+                    set shift [sta::time_sta_ui [expr {[lindex $delays 1] - [lindex $delays 0]}]]
+                    # a path launched at another edge would show as a shift far off the clock's slews
+                    if {$shift > 0 || $shift < -100} {
+                        error "[get_full_name $port] $edge from $related: early path [format %.1f $shift] ps from the late one"
+                    }
+                    dict set shifts [get_full_name $port] $related rising_edge cell_$edge $shift
+                }
+            }
+        }
+    }
+    if {![dict size $shifts]} {
+        error "no output path found for the early arcs"
+    }
+    set derates [lsearch -all -inline -regexp [split $text \n] {^\s*set_timing_derate }]
+    if {![llength $derates]} {
+        error "$model_sdc: no set_timing_derate to restore"
+    }
+    foreach line $derates {
+        eval $line
+    }
+
     set model $build/${level}_$corner.lib
+    set min_model $build/${level}_${corner}_min.lib
     set file [open $model]
     set lines [split [read $file] \n]
     close $file
     set output {}
+    set early {}
     set edited 0
+    set moved 0
     set pin ""
     set related ""
     set type ""
     set table ""
+    set kind ""
     foreach line $lines {
         regexp {^\s*pin\("([^"]+)"\)} $line -> pin
         if {[regexp {^\s*timing\(\)} $line]} {
@@ -96,20 +149,36 @@ if {$level eq "parakeet_mlse"} {
         }
         regexp {related_pin : "([^"]+)"} $line -> related
         regexp {timing_type : (\w+)} $line -> type
-        regexp {^\s*(\w+)\(scalar\)} $line -> table
-        if {[regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail] && [dict exists $values $pin $related $type $table]} {
+        regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table kind
+        if {$kind eq "scalar" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]
+                && [dict exists $values $pin $related $type $table]} {
             set line $head[format %.5f [dict get $values $pin $related $type $table]]$tail
             incr edited
         }
         lappend output $line
+        if {$kind ne "scalar" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]
+                && [dict exists $shifts $pin $related $type $table]} {
+            set shift [dict get $shifts $pin $related $type $table]
+            set line $head[join [lmap value [split $numbers ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+            incr moved
+        }
+        regsub {^(\s*library\s*\()([^)]+)(\))} $line {\1\2_min\3} line
+        lappend early $line
     }
     if {$edited == 0} {
         error "$model: no check or clock tree path found to take again"
     }
+    if {$moved == 0} {
+        error "$model: no output arc found to move to the early paths"
+    }
     set file [open $model w]
     puts -nonewline $file [join $output \n]
     close $file
+    set file [open $min_model w]
+    puts -nonewline $file [join $early \n]
+    close $file
     puts "$model: $edited values taken from the derated paths and the budget reference"
+    puts "$min_model: $moved output tables moved to the early paths"
 }
 
 set report [open $build/6_final_$corner.rpt w]

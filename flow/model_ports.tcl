@@ -2,10 +2,11 @@ source flow/settings.tcl
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$build/${level}_$corner.lib"}]
+set min_model [expr {[info exists ::env(MIN_MODEL)] ? $::env(MIN_MODEL) : "[file rootname $model]_min.lib"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc}]
 set out $::env(OUT)
 file mkdir $out
-foreach path [list $model $sdc_file] {
+foreach path [list $model $min_model $sdc_file] {
     if {![file readable $path]} {
         puts "model $level $corner: missing $path"
         exit 1
@@ -17,12 +18,14 @@ foreach path [list $model $sdc_file] {
 foreach path [lsearch -all -inline [liberty_files $corner] *INVBUF*] {
     read_liberty $path
 }
-read_liberty $model
+# the model for late paths and its early twin for the early ones, as the chip reads them
+read_liberty -max $model
+read_liberty -min $min_model
 
 # the model's cell alone, each pin on a top port of its own name
 set ports {}
 set declarations {}
-set pins [[get_lib_cells */$level] liberty_port_iterator]
+set pins [[get_lib_cells [file rootname [file tail $model]]/$level] liberty_port_iterator]
 while {[$pins has_next]} {
     set port [$pins next]
     set range ""
@@ -142,6 +145,7 @@ set report [open $out/${corner}_$mode.rpt w]
 puts $report "model $level $corner $mode"
 puts $report ""
 puts $report "model      $model"
+puts $report "early      $min_model"
 puts $report "sdc        $sdc_file"
 foreach line $sdc_messages {
     puts $report "           $line"

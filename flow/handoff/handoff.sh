@@ -91,6 +91,10 @@ views() {
     for level in $top $slice; do
         for corner in SS TT FF; do
             copy build/$level/${level}_$corner.lib lib/${level}_$corner.lib || failed=1
+            # the block's early twin, read with read_liberty -min beside the model
+            if [ "$level" = "$top" ]; then
+                copy build/$level/${level}_${corner}_min.lib lib/${level}_${corner}_min.lib || failed=1
+            fi
             copy build/$level/6_final_$corner.spef spef/${level}_$corner.spef || failed=1
         done
         copy build/$level/6_final.v netlist/$level.v || failed=1
