@@ -10,9 +10,10 @@ from the chip, and it is powered from bumps over its own area. The ports
 and the register map are specified in :doc:`interface`, and the outline in
 :doc:`floorplan`.
 
-Measured figures below are those of run D (runs/2026-12-24-release.rst),
-the clean ``make signoff`` of commit fcc37be that is release 1.0, unless a
-figure names another run. The hand-off folder is built from that run.
+Measured figures below are those of run F
+(runs/2026-12-24-release-1.0.1.rst), the clean ``make signoff`` of commit
+0aa7aa0 that is release 1.0.1, unless a figure names another run. The
+hand-off folder is built from that run.
 
 Clocks
 ------
@@ -56,9 +57,7 @@ against the insertion delay that the block's Liberty view gives on each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). Each view
 gives the early and the late arrival, with the 5% derate, at the register
 from which the port budgets count, which is the register nearest the mean
-arrival. The rising-edge figures are below, for the views of release 1.0
-and for the views that the corrected script writes from the same routed
-database (see Timing model against flat timing).
+arrival. The rising-edge figures of release 1.0.1 are below.
 
 .. list-table::
    :header-rows: 1
@@ -67,24 +66,20 @@ database (see Timing model against flat timing).
      - SS
      - TT
      - FF
-   * - ``clk``, early to late, release views
-     - 384.7 to 448.5 ps
-     - 270.0 to 312.8 ps
-     - 219.8 to 253.7 ps
-   * - ``clk``, early to late, corrected views
-     - 361.2 to 420.1 ps
-     - 274.1 to 319.3 ps
-     - 227.3 to 260.8 ps
-   * - ``ctrl_clk``, early to late, both
-     - 370.1 to 419.5 ps
-     - 275.5 to 311.2 ps
-     - 218.8 to 246.7 ps
+   * - ``clk``, early to late
+     - 362.0 to 422.1 ps
+     - 276.0 to 318.8 ps
+     - 227.0 to 261.9 ps
+   * - ``ctrl_clk``, early to late
+     - 369.6 to 419.0 ps
+     - 275.0 to 310.6 ps
+     - 218.3 to 246.0 ps
 
 The mean clock arrival at the block's registers, against which the port
-budgets count, is 413.3 ps after the ``clk`` pin at SS, 310.6 ps at TT and
-253.7 ps at FF, and 415.4, 305.4 and 240.7 ps after the ``ctrl_clk`` pin
-(the top's sign-off). The block's own ``clk`` registers spread over
-92.0 ps at SS.
+budgets count, is 414.1 ps after the ``clk`` pin at SS, 310.9 ps at TT and
+253.8 ps at FF, and 410.8, 302.6 and 238.7 ps after the ``ctrl_clk`` pin
+(the top's sign-off, which adds the SDC's driver of the clock ports). The
+block's own ``clk`` registers spread over 96.3 ps at SS.
 
 Resets
 ------
@@ -240,12 +235,16 @@ Timing model against flat timing
 
 The block's Liberty views turn these budgets into constraints at its pins.
 Input pins carry setup and hold constraints taken from the derated paths,
-and output pins carry clock-to-output arcs over the load. The views are
-written with the test pins free, so they also carry the shift paths. The
-input constraints and the clock insertion contain the block's 5% derate.
-The clock-to-output arcs are as the timer writes them, without it, and
-take the derate that the chip's timing applies to cell delays, as the
-comparison below does.
+counted from the first pin that each input drives, so that the chip's own
+driver gives the delay into the pin. Output pins carry clock-to-output arcs
+over the load, as the timer writes them from the late path without derate;
+the chip's timing applies its derate to them, as the comparison below does.
+Each model has an early twin, ``parakeet_mlse_CORNER_min.lib``, whose
+output arcs are moved to the early path, edge by edge; read it with
+``read_liberty -min`` beside the model (read with ``-max``), or the hold at
+the outputs reads later than the block gives it. The clock insertion holds
+the block's 5% derate. The views are written with the test pins free, so
+they also carry the shift paths.
 
 The table compares the views with the flat timing of the block and its
 four slices against the same SDC, port group by port group. The view's
@@ -254,88 +253,92 @@ placed on the view, counted from its clock insertion (``make model-ports``,
 build/model_ports/REPORT), and the flat figures are the worst slack of the
 same group's paths (checks/flat_timing). The functional groups are timed
 in ``func`` and the scan ports in ``scan_shift``, setup at SS and hold at
-FF, each with the port of its worst path. Every figure is from run D's
-routed databases. The release views are those of release 1.0 (commit
-fcc37be). The corrected views were written from the same databases by
-flow/final_views.tcl as corrected after the release, and are not yet part
-of a clean run or a hand-off.
+FF, with the port of each worst path. Every figure is from run F's routed
+databases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 28 18 18 18 18
 
-   * - port group, run D
-     - setup SS, release views
-     - setup SS, corrected views
+   * - port group, run F
+     - setup SS, view
      - setup SS, flat
-     - hold FF, release views
-     - hold FF, corrected views
+     - hold FF, view
      - hold FF, flat
    * - samples, ``s_axis_tdata`` in
-     - +377.7
-     - +399.5
-     - +398.2
-     - +0.5
-     - +10.5
+     - +407.3
+     - +406.7
      - +8.1
+     - +6.3
    * - handshakes, ``s_axis_tvalid`` and ``m_axis_tready`` in,
        ``s_axis_tready`` and ``m_axis_tvalid`` out
-     - +14.1
-     - +36.8
-     - +33.1
-     - +9.6
-     - +19.0
-     - +17.6
+     - +45.7
+     - +42.9
+     - +12.8
+     - +11.0
    * - decisions, ``m_axis_tdata`` out
-     - +377.4
-     - +349.0
-     - +351.0
-     - +79.2
-     - +71.7
-     - +60.1
+     - +320.1
+     - +320.0
+     - +61.2
+     - +62.0
    * - AXI4-Lite, ``s_axil_*``
-     - +806.3
-     - +799.7
-     - +799.9
-     - +9.2
-     - +11.6
-     - +10.7
+     - +803.2
+     - +802.1
+     - +9.8
+     - +9.4
    * - scan, ``scan_in`` and ``scan_out`` in ``scan_shift``
-     - +7478.6
-     - +7495.6
-     - +7464.5
-     - +0.5
-     - +15.3
-     - +10.0
+     - +7473.4
+     - +7456.5
+     - +7.1
+     - +16.5
 
-Figures are in ps. The worst ports are ``s_axis_tdata[11]`` (setup) and
-``s_axis_tdata[0]`` (hold) for the samples, ``m_axis_tready`` for the
-handshakes, ``m_axis_tdata[18]`` (setup) and ``m_axis_tdata[15]`` (hold,
-``[16]`` at SS) for the decisions, ``s_axil_awvalid`` for AXI4-Lite and
-``scan_in[2]`` and ``scan_in[20]`` for the scan ports.
+Figures are in ps. The worst ports are ``s_axis_tdata[47]`` (setup) and
+``s_axis_tdata[29]`` (hold) for the samples, ``m_axis_tready`` (setup)
+and ``s_axis_tvalid`` (hold) for the handshakes, ``m_axis_tdata[4]``
+(setup) and ``m_axis_tdata[14]`` (hold) for the decisions,
+``s_axil_awaddr[7]`` and ``s_axil_awvalid`` for AXI4-Lite, and
+``scan_in[0]`` (setup) and ``scan_in[16]`` (hold, view) or ``scan_in[20]``
+(hold, flat) for the scan ports. At TT, and in hold at SS, the functional
+groups agree as closely (within 2.8 ps).
 
-The release views differ from flat timing by up to 28 ps, for two causes
-in the script that writes them. The SDC picks its reference register, the
-one nearest the mean clock arrival, when it is read, and the script read
-it before the timer had the extracted parasitics, so the release views
-count from a register 28 ps later at SS (``even_data[47]`` at 448.5 ps
-late, against 420.1 ps at ``u_decision_buffer.next_valid``, the register
-that sign-off and the corrected session pick). The script also dropped
-the driving cell of every input, where only the clock ports' must go, so
-the data inputs saw an ideal edge. With both corrected, the views agree
-with flat timing within 4 ps in setup at every group but the scan ports,
-which have 7.5 ns to spare, and within 2.5 ps in hold at the samples,
-handshakes and AXI4-Lite. The decisions' hold still reads 11.6 ps better in
-the views than flat, and the scan inputs' 5.3 ps, without a cause found.
-The chip should use the corrected views once a release carries them, and
-until then allow 26 ps of extra setup margin and 19 ps of extra hold margin
-on the decision outputs, where the release views are the less pessimistic.
+In every functional group the views agree with flat timing within 2.8 ps:
+up to 2.8 ps more optimistic at the samples and handshakes, and 0.8 ps
+more pessimistic at the decisions' hold. These small differences were not
+traced further. The scan ports differ more, for two causes found in the
+path reports and not yet removed:
 
-The hold constraints at the input pins are large (172 to 211 ps at FF on
+- Hold of the scan inputs reads 9.4 ps more pessimistic in the view. The
+  net from ``scan_in[16]`` to its first buffer is long (16.3 fF), and flat
+  timing gives the driver 26.5 ps into it, with a 77 ps edge at the far
+  end, where the chip's driver into the view's lumped pin capacitance
+  gives 12.1 ps. The view counts from the far end and so leaves out the
+  wire's share of that delay.
+- Setup of the scan inputs reads 17 ps more optimistic in the view. The
+  chains enter the slices, and the slice's views, through which the
+  block's view sees those paths, are written without the derate.
+
+Both leave the scan ports more than 7 ns of setup slack in shift, and the
+first is on the safe side for the chip.
+
+Release 1.0's views (commit fcc37be, run D) differed from flat timing by
+up to 28 ps. The script that writes them read the SDC, which picks the
+budget's reference register, before the timer had the extracted
+parasitics, so they counted from a register 28 ps later at SS; and it took
+the driving cell off every input where only the clock ports' must go.
+Views written from run F's databases by the script of commit d5ac020,
+which corrects those two (the script of run E, whose routed databases
+are bit for bit those of run F), still read the decisions' hold 10.4 ps
+(FF) to 25.7 ps (SS) better than flat, because the one arc of each output
+came from the late path, and the scan inputs' hold 4.8 ps better, because
+the input checks counted the driver's delay, which the chip's driver adds
+again. Release 1.0.1 carries the early twin and counts the input checks
+from the first driven pin.
+
+The hold constraints at the input pins are large (175 to 211 ps at FF on
 ``s_axis_tdata``) because the port registers are clocked well after the
 clock pin. The chip must hold each input that long after the clock edge at
 the block's pin, which the budget's minimum delay of 0 from the registers'
-mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.5 ns
+mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.3 ns
 at SS, because it reaches every scan flop and clock gate, so it must be
 static in functional operation and settle within the tester's period in
 scan test.
@@ -386,7 +389,7 @@ of the edge, so every other group keeps its order.
 
 The routed pin positions are in ``pin_order.tsv`` of the hand-off, written
 from the routed database and compared there with flow/parakeet_mlse.pins.
-In run D the groups span the south edge as follows, measured from the
+In run F the groups span the south edge as follows, measured from the
 block's west edge to the pins' centres, all on M5.
 
 .. list-table::
@@ -489,8 +492,8 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run D the
-block draws 72.96 mW at TT on that workload, about 104 mA on each rail at
+eleven macros) to the power that their Liberty views give. In run F the
+block draws 72.94 mW at TT on that workload, about 104 mA on each rail at
 0.7 V and 130 mA at 1.25 times, of which 14.28 mW in each slice. The SRAM figures are estimates, so
 this figure is an estimate too.
 
@@ -498,7 +501,7 @@ Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run D's figures.
+run F's figures.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +510,7 @@ run D's figures.
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run D, worst rail at peak power
+     - run F, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -515,7 +518,7 @@ run D's figures.
    * - top grid, from the bumps to the slice pins and the strip's cells
      - 1.9% (13.3 mV)
      - 2.375% (16.6 mV)
-     - 1.38% (9.67 mV, VDD)
+     - 1.39% (9.71 mV, VSS)
    * - total at the worst slice instance
      - 2.4% (16.8 mV)
      - 3.0% (21 mV)
@@ -525,7 +528,7 @@ Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run D stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
+instance of run F stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
 which is what the block leaves to the chip's grid if the chip's share is
 counted against the same 3%. The IR maps per rail, for the top and for
 each slice instance, and the per-instance table come with the hand-off.
@@ -533,7 +536,7 @@ each slice instance, and the per-instance table come with the hand-off.
 .. list-table::
    :header-rows: 1
 
-   * - rail, run D, at 1.25 times peak power
+   * - rail, run F, at 1.25 times peak power
      - ``u_slice0``
      - ``u_slice1``
      - ``u_slice2``
@@ -544,13 +547,13 @@ each slice instance, and the per-instance table come with the hand-off.
      - 1.97%
      - 2.01%
      - 2.07%
-     - 1.73%
+     - 1.64%
    * - VSS, top grid plus slice grid
      - 1.87%
      - 1.74%
      - 1.59%
      - 1.85%
-     - 1.70%
+     - 1.73%
 
 Scan
 ----
@@ -595,7 +598,7 @@ scan-chain file of each level.
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
 specifies, so the scan outputs are constant in functional operation. The
 four-state reset check shows every scan output known after reset on the
-final netlists of run D, and the scan flush shifts every chain of both
+final netlists of run F, and the scan flush shifts every chain of both
 netlists.
 
 Memory BIST
@@ -615,7 +618,7 @@ BIST ends the datapath restarts as after a core reset, so the sample stream
 begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values, and the fail bits stay until the next
 start or core reset. Software should poll ``DONE`` and then check that the
-fail bits are zero. In run D BIST passed in the gate-level simulation of
+fail bits are zero. In run F BIST passed in the gate-level simulation of
 both levels' final netlists.
 
 Hand-off files
@@ -658,9 +661,14 @@ records every file in a manifest.
      - Liberty
      - the block's timing models for chip timing, one per corner, each
        written with that corner alone. They leave out the driver of the
-       clock ports, which the chip's timing adds. Release 1.0's views
-       leave out every input's driver and count from a later reference
-       register, as described under Timing model against flat timing.
+       clock ports, which the chip's timing adds. Read each with
+       ``read_liberty -max`` (or as the only view of the corner for setup).
+   * - ``lib/parakeet_mlse_SS_min.lib``, ``_TT_min.lib``, ``_FF_min.lib``
+     - Liberty
+     - the early twin of each model, read with ``read_liberty -min``
+       beside it: the same cell and checks, with the clock-to-output arcs
+       of the early paths, for hold at the block's outputs (see Timing
+       model against flat timing). Library names end in ``_min``.
    * - ``lib/mlse_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Liberty
      - the slice's timing models, on which the block was timed
@@ -733,7 +741,8 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-Release 1.0 was handed off from run D: on the checkout of commit fcc37be
+Release 1.0.1 was handed off from run F: on the checkout of commit 0aa7aa0
 after its ``make signoff``, every step of ``make handoff`` passed, and the
 manifest names that commit with runs/signoff.csv changed, which is the
-run's own record.
+run's own record. Release 1.0 (commit fcc37be, run D) was handed off the
+same way with the earlier views.

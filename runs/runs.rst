@@ -129,3 +129,23 @@ not give yet.
      - 0
      - 0
      - top 3,398.5, slice 3,929.4
+   * - 2026-12-24-release-1.0.1.rst, run E
+     - d5ac020
+     - both, clean ``make signoff``, resumed once at the top's ECO
+     - SIGNOFF PASS at both levels, every own check passes; routed databases bit for bit those of run F
+     - top +42.9, slice +234.0
+     - 0
+     - top +2.5, slice +7.0
+     - 0
+     - 0
+     - top 3,389.3, slice 3,929.4
+   * - 2026-12-24-release-1.0.1.rst, run F (release 1.0.1)
+     - 0aa7aa0
+     - both, clean ``make signoff``
+     - SIGNOFF PASS at both levels, every own check passes
+     - top +42.9, slice +234.0
+     - 0
+     - top +2.5, slice +7.0
+     - 0
+     - 0
+     - top 3,389.3, slice 3,929.4
