@@ -34,41 +34,49 @@ read_sdc $model_sdc
 read_spef $build/6_final_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
 
-# The block's view is for the chip. write_timing_model leaves out the SDC's derate, and its clock insertion
-# spans every sink of the tree, the slices' clock pins among them, so its input holds read up to 250 ps
-# off the flat run. Each input check is taken again from the derated paths, and each clock pin carries the
-# early and late arrival at the register that its port budgets count from. The slice's view keeps the
-# tool's figures, since the top's tree builder balances the slices by the span of their sinks.
-if {$level eq "parakeet_mlse"} {
-    set values {}
-    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
-    foreach port [get_ports -filter direction==input *] {
-        if {[get_full_name $port] in $clock_ports} {
-            continue
-        }
-        foreach clock [all_clocks] {
-            set related [get_full_name [lindex [$clock sources] 0]]
-            foreach edge {rise fall} {
-                foreach {delay type} {max setup_rising min hold_rising} {
-                    set end [lindex [find_timing_paths -${edge}_from $port -path_delay $delay -path_group [get_name $clock]] 0]
-                    if {$end eq "" || ![$end is_check]} {
-                        continue
-                    }
-                    # The data delay counts from the first pin that the port drives. The arrival at
-                    # the port itself comes before the driving cell's delay, which the chip's own
-                    # driver gives at the model's pin: counted from the port, the views of run D read
-                    # the scan inputs' hold 5 ps better than flat timing.
-                    set points [get_property $end points]
-                    set first [lindex $points [expr {[llength $points] > 1 ? 1 : 0}]]
-                    set data [expr {[[$end path] arrival] - [sta::time_ui_sta [get_property $first arrival]]}]
-                    set latency [$end target_clk_delay]
-                    set check [expr {$delay eq "max" ? $data - $latency : $latency - $data}]
-                    dict set values [get_full_name $port] $related $type ${edge}_constraint \
-                        [sta::time_sta_ui [expr {$check + [$end margin]}]]
+# write_timing_model leaves out the SDC's derate, so the views of run F read the scan inputs' setup 17 ps
+# better than flat timing, where the chains end in the slices. Each input check of both levels is taken
+# again from the derated paths. The block's clock insertion also spans every sink of the tree, the
+# slices' clock pins among them, so its input holds read up to 250 ps off the flat run. Each clock pin of
+# the block therefore carries the early and late arrival at the register that its port budgets count
+# from. The slice's clock pin keeps the tool's figures, since the top's tree builder balances the slices
+# by the span of their sinks.
+set values {}
+set drivers {}
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
+foreach port [get_ports -filter direction==input *] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    foreach clock [all_clocks] {
+        set related [get_full_name [lindex [$clock sources] 0]]
+        foreach edge {rise fall} {
+            foreach {delay type} {max setup_rising min hold_rising} {
+                set end [lindex [find_timing_paths -${edge}_from $port -path_delay $delay -path_group [get_name $clock]] 0]
+                if {$end eq "" || ![$end is_check]} {
+                    continue
                 }
+                # The arrival at the port comes before the driving cell, whose delay into the extracted
+                # net is part of the data delay here. The chip's own driver sees the model's pin as a
+                # lumped capacitance, so the driving cell's delay into that lumped load is taken off
+                # below. Counted from the first driven pin instead, run F's views left out the wire's
+                # share and read the hold of scan_in[16] 12.6 ps worse than flat timing.
+                set port_arrival [sta::time_ui_sta [get_property [lindex [get_property $end points] 0] arrival]]
+                set data [expr {[[$end path] arrival] - $port_arrival}]
+                set latency [$end target_clk_delay]
+                set check [expr {$delay eq "max" ? $data - $latency : $latency - $data}]
+                dict set values [get_full_name $port] $related $type ${edge}_constraint [expr {$check + [$end margin]}]
+                dict set drivers [get_full_name $port] $related $type ${edge}_constraint [list $edge $delay]
             }
         }
     }
+}
+if {![dict size $values]} {
+    error "no input check found to take again"
+}
+
+set shifts {}
+if {$level eq "parakeet_mlse"} {
     foreach key [array names ::clock_arrival::chosen] {
         set clock [lindex [split $key ,] 0]
         set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
@@ -82,6 +90,9 @@ if {$level eq "parakeet_mlse"} {
                 }
             }
         }
+        if {![dict exists $values $pin "" min_clock_tree_path] || ![dict exists $values $pin "" max_clock_tree_path]} {
+            error "$pin: no clock arrival found at [get_full_name $::clock_arrival::chosen($key)]"
+        }
     }
 
     # Each output has one clock-to-output arc, which the tool fills from the late path without derate, and
@@ -91,7 +102,6 @@ if {$level eq "parakeet_mlse"} {
     # library, read with read_liberty -min, carries the same arcs moved by the difference between the
     # early and the late path to the pin without derate, edge by edge.
     unset_timing_derate
-    set shifts {}
     foreach port [get_ports -filter direction==output *] {
         foreach clock [all_clocks] {
             set related [get_full_name [lindex [$clock sources] 0]]
@@ -126,58 +136,84 @@ if {$level eq "parakeet_mlse"} {
     foreach line $derates {
         eval $line
     }
+}
 
-    set model $build/${level}_$corner.lib
-    set min_model $build/${level}_${corner}_min.lib
-    set file [open $model]
-    set lines [split [read $file] \n]
-    close $file
-    set output {}
-    set early {}
-    set edited 0
-    set moved 0
-    set pin ""
-    set related ""
-    set type ""
-    set table ""
-    set kind ""
-    foreach line $lines {
-        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-        if {[regexp {^\s*timing\(\)} $line]} {
-            set related ""
-            set type ""
+# Driving cell into the lumped pin load, as the chip's timer sees the model's pin. This comes after the
+# clock insertion above, which reads arrivals from the graph: they stay stale after a change of delay
+# calculator until a path search brings them up to date.
+set_delay_calculator lumped_cap
+dict for {port by_clock} $drivers {
+    dict for {related by_type} $by_clock {
+        dict for {type by_table} $by_type {
+            dict for {table key} $by_table {
+                lassign $key edge delay
+                set end [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay] 0]
+                set points [get_property $end points]
+                if {[llength $points] < 2} {
+                    error "$port: no driven pin on the path from it"
+                }
+                set driver [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+                set check [sta::time_sta_ui [dict get $values $port $related $type $table]]
+                dict set values $port $related $type $table [expr {$delay eq "max" ? $check - $driver : $check + $driver}]
+            }
         }
-        regexp {related_pin : "([^"]+)"} $line -> related
-        regexp {timing_type : (\w+)} $line -> type
-        regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table kind
-        if {$kind eq "scalar" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]
-                && [dict exists $values $pin $related $type $table]} {
-            set line $head[format %.5f [dict get $values $pin $related $type $table]]$tail
-            incr edited
-        }
-        lappend output $line
-        if {$kind ne "scalar" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]
-                && [dict exists $shifts $pin $related $type $table]} {
-            set shift [dict get $shifts $pin $related $type $table]
-            set line $head[join [lmap value [split $numbers ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
-            incr moved
-        }
-        regsub {^(\s*library\s*\()([^)]+)(\))} $line {\1\2_min\3} line
-        lappend early $line
     }
-    if {$edited == 0} {
-        error "$model: no check or clock tree path found to take again"
+}
+# back to the timer's default
+set_delay_calculator dmp_ceff_elmore
+
+set model $build/${level}_$corner.lib
+set min_model $build/${level}_${corner}_min.lib
+set file [open $model]
+set lines [split [read $file] \n]
+close $file
+set output {}
+set early {}
+set edited 0
+set moved 0
+set pin ""
+set related ""
+set type ""
+set table ""
+set kind ""
+foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
     }
+    regexp {related_pin : "([^"]+)"} $line -> related
+    regexp {timing_type : (\w+)} $line -> type
+    regexp {^\s*(\w+)\((scalar|template_\d+)\)} $line -> table kind
+    if {$kind eq "scalar" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]
+            && [dict exists $values $pin $related $type $table]} {
+        set line $head[format %.5f [dict get $values $pin $related $type $table]]$tail
+        incr edited
+    }
+    lappend output $line
+    if {$kind ne "scalar" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]
+            && [dict exists $shifts $pin $related $type $table]} {
+        set shift [dict get $shifts $pin $related $type $table]
+        set line $head[join [lmap value [split $numbers ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+        incr moved
+    }
+    regsub {^(\s*library\s*\()([^)]+)(\))} $line {\1\2_min\3} line
+    lappend early $line
+}
+if {$edited == 0} {
+    error "$model: no check or clock tree path found to take again"
+}
+set file [open $model w]
+puts -nonewline $file [join $output \n]
+close $file
+puts "$model: $edited values taken from the derated paths and the budget reference"
+if {$level eq "parakeet_mlse"} {
     if {$moved == 0} {
         error "$model: no output arc found to move to the early paths"
     }
-    set file [open $model w]
-    puts -nonewline $file [join $output \n]
-    close $file
     set file [open $min_model w]
     puts -nonewline $file [join $early \n]
     close $file
-    puts "$model: $edited values taken from the derated paths and the budget reference"
     puts "$min_model: $moved output tables moved to the early paths"
 }
 
