@@ -197,10 +197,10 @@ top-final: top-eco
 			-rd out_file=build/$(TOP)/6_final.gds -rd tech_file=build/$(TOP)/klayout.lyt -rd layer_map= \
 			-r $(FLOW_HOME)/util/def2stream.py)
 
-# the block's own hand-off views, one session a corner
-top-final-views: top-final
-	$(call run_stage,$(TOP),final_views,build/$(TOP)/final.stamp flow/final_views.tcl \
-		constraints/$(TOP).func.sdc $(SETTINGS), \
+# the block's own hand-off views, one session a corner, written from both levels' netlists and parasitics
+top-final-views: top-final slice-final-views
+	$(call run_stage,$(TOP),final_views,build/$(TOP)/final.stamp build/$(SLICE)/final_views.stamp \
+		flow/final_views.tcl constraints/$(TOP).func.sdc constraints/$(SLICE).func.sdc $(SETTINGS), \
 		for corner in SS TT FF; do $(TOP_ENV) CORNER=$$corner $(OPENROAD_LATE) flow/final_views.tcl || exit 1; done)
 
 # CI: the slice through global placement, failing on what the placement must never carry

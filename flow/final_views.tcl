@@ -1,44 +1,167 @@
 source flow/settings.tcl
 set corner $::env(CORNER)
-load_checkpoint $final_db $corner
-set_thread_count $late_threads
+set flat_design [info exists ::env(FLAT_DESIGN)]
 
-# write_timing_model counts the clock port's driving cell into every arc, so the view is written from a
-# copy of the SDC whose driving cell leaves the clock ports out. The data inputs keep theirs: without it
-# run D's views read their setup about 8 ps better than flat timing.
-set file [open $sdc]
-set text [read $file]
-close $file
-if {[regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text] == 0} {
-    error "$sdc: no set_driving_cell on all_inputs to keep off the clock ports"
+if {!$flat_design} {
+    load_checkpoint $final_db $corner
+    set_thread_count $late_threads
+
+    # write_timing_model counts the clock port's driving cell into every arc, so the view is written from a
+    # copy of the SDC whose driving cell leaves the clock ports out. The data inputs keep theirs: without it
+    # run D's views read their setup about 8 ps better than flat timing.
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {[regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]} text] == 0} {
+        error "$sdc: no set_driving_cell on all_inputs to keep off the clock ports"
+    }
+
+    # The scan outputs are ANDed with scan_en, so with scan_en held low the view would have no arc to them and
+    # the top would find them unconstrained in both modes (16 slice scan outputs in run C). The view
+    # is written with the test pins free, so that it carries the shift paths too.
+    regsub -all -line {^set_case_analysis .*$} $text {} text
+    set model_sdc $build/views_$corner.sdc
+    set file [open $model_sdc w]
+    puts -nonewline $file $text
+    close $file
+    set derates [lsearch -all -inline -regexp [split $text \n] {^\s*set_timing_derate }]
+
+    # The SDC places the port delays at the register nearest the tree's mean arrival, so the parasitics come
+    # first. The timer does not see the extractor's parasitics until they are read back: without them the
+    # views of run D counted from a register 28 ps later than sign-off's. They are read again after the SDC,
+    # because a load set after the parasitics is timed wrongly until then.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/6_final_$corner.spef
+    read_spef $build/6_final_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    read_spef $build/6_final_$corner.spef
+    # before any report, as the views of runs D to F were written: after one, the slice's
+    # clock-to-output arcs came out up to 9 ps longer
+    if {$level ne "parakeet_mlse"} {
+        write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+    }
+
+    set report [open $build/6_final_$corner.rpt w]
+    puts $report "$level routed, extracted at $corner, functional constraints, no driving cell on the clock ports"
+    foreach delay {max min} {
+        set worst [[lindex [find_timing_paths -path_delay $delay] 0] slack]
+        puts $report [format "%s WNS %.1f ps" [expr {$delay eq "max" ? "setup" : "hold "}] [sta::time_sta_ui $worst]]
+    }
+
+    # clock arrival at the registers alone, by the same measure as the port budgets
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict for {scene time} $corners {
+            lappend times [sta::time_sta_ui $time]
+        }
+    }
+    puts $report [format "registers latency min %.1f mean %.1f max %.1f ps, spread %.1f ps over %d pins" \
+        [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+        [llength $times]]
+    close $report
+    utl::redirectFileAppendBegin $build/6_final_$corner.rpt
+    report_tns -digits 1
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+    report_checks -path_delay max -format full -digits 1
+    report_checks -path_delay min -format full -digits 1
+    utl::redirectFileEnd
+
+    if {$corner eq "SS"} {
+        write_abstract_lef -bloat_occupied_layers $build/$level.lef
+    }
+
+    # The block's view is written from the block and its four slices as netlists with their own
+    # parasitics, in a session of its own. Built on the slice's views instead, the view of run F's
+    # databases read the scan inputs' setup up to 9.7 ps better than flat timing: the slice's checks are
+    # single values taken at the edge of its budget's driver, and the top's net gives u_slice0's
+    # scan_in[1] a 51 ps edge.
+    if {$level eq "parakeet_mlse"} {
+        set ::env(FLAT_DESIGN) 1
+        exec sta -no_init -no_splash -threads $late_threads -exit flow/final_views.tcl >@ stdout 2>@ stderr
+        exit
+    }
+} else {
+    set slice_level mlse_slice
+
+    # libraries, with the slice's SRAM
+    foreach path [concat [liberty_files $corner] [lmap macro [concat $slice_macros $top_macros] {
+        string cat $platform/lib/NLDM/$macro.lib
+    }]] {
+        read_liberty $path
+    }
+    read_verilog build/$slice_level/6_final.v
+    read_verilog $build/6_final.v
+    link_design $level
+    set slices [get_cells -filter is_hierarchical==1 *]
+    if {![llength $slices]} {
+        error "no slice instance in $build/6_final.v"
+    }
+
+    # The top's parasitics come first, because a slice's SPEF is joined to them at its pins.
+    proc read_parasitics {} {
+        global build corner slices slice_level
+        read_spef $build/6_final_$corner.spef
+        foreach slice $slices {
+            read_spef -path [get_full_name $slice] build/$slice_level/6_final_$corner.spef
+        }
+    }
+    read_parasitics
+
+    # The SDC places the port budgets at a register of the top itself, as the block's sign-off does, so
+    # the slices' clock pins and the SRAMs' are held at 0 while it is read.
+    set model_sdc $build/views_$corner.sdc
+    set file [open $model_sdc]
+    set text [read $file]
+    close $file
+    set cut {}
+    foreach pin [all_registers -clock_pins] {
+        if {[[[$pin instance] cell] name] in [concat $slice_macros $top_macros]} {
+            lappend cut $pin
+        }
+    }
+    foreach slice $slices {
+        foreach pin [get_pins -of_objects [get_nets [get_full_name $slice]/clk]] {
+            if {[get_property $pin direction] eq "input"} {
+                lappend cut $pin
+            }
+        }
+    }
+    set_case_analysis 0 $cut
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+    unset_case_analysis $cut
+    foreach key [array names ::clock_arrival::chosen] {
+        if {[[$::clock_arrival::chosen($key) instance] parent] ne [sta::top_instance]} {
+            error "port budgets count from [get_full_name $::clock_arrival::chosen($key)], inside a slice"
+        }
+    }
+    set_propagated_clock [all_clocks]
+
+    # the slice's own derate of its SRAMs, kept with the SDC's for the early outputs below
+    set file [open constraints/$slice_level.func.sdc]
+    set slice_derates [lsearch -all -inline -regexp [split [read $file] \n] {^set_timing_derate .*get_lib_cells}]
+    close $file
+    if {![llength $slice_derates]} {
+        error "constraints/$slice_level.func.sdc: no derate of the slice's SRAMs"
+    }
+    foreach line $slice_derates {
+        eval $line
+    }
+    set derates [concat [lsearch -all -inline -regexp [split $text \n] {^\s*set_timing_derate }] $slice_derates]
+    read_parasitics
+    write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+}
+if {![llength $derates]} {
+    error "$model_sdc: no set_timing_derate"
 }
 
-# The scan outputs are ANDed with scan_en, so with scan_en held low the view would have no arc to them and
-# the top would find them unconstrained in both modes (16 slice scan outputs in run C). The view
-# is written with the test pins free, so that it carries the shift paths too.
-regsub -all -line {^set_case_analysis .*$} $text {} text
-set model_sdc $build/views_$corner.sdc
-set file [open $model_sdc w]
-puts -nonewline $file $text
-close $file
-
-# The SDC places the port delays at the register nearest the tree's mean arrival, so the parasitics come
-# first. The timer does not see the extractor's parasitics until they are read back: without them the
-# views of run D counted from a register 28 ps later than sign-off's. They are read again after the SDC,
-# because a load set after the parasitics is timed wrongly until then.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final_$corner.spef
-read_spef $build/6_final_$corner.spef
-set ::clock_tree_built 1
-read_sdc $model_sdc
-read_spef $build/6_final_$corner.spef
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
-
-# write_timing_model leaves out the SDC's derate, so the views of run F read the scan inputs' setup 17 ps
-# better than flat timing, where the chains end in the slices. Each input check of both levels is taken
-# again from the derated paths. The block's clock insertion also spans every sink of the tree, the
-# slices' clock pins among them, so its input holds read up to 250 ps off the flat run. Each clock pin of
-# the block therefore carries the early and late arrival at the register that its port budgets count
+# write_timing_model leaves out the SDC's derate, so run F's views read the scan inputs' setup 17 ps better
+# than flat timing. Each input check is taken again from the derated paths. The block's clock insertion
+# also spans every sink of the tree, so its input holds read up to 250 ps off the flat run. Each clock pin
+# of the block therefore carries the early and late arrival at the register that its port budgets count
 # from. The slice's clock pin keeps the tool's figures, since the top's tree builder balances the slices
 # by the span of their sinks.
 set values {}
@@ -129,10 +252,6 @@ if {$level eq "parakeet_mlse"} {
     if {![dict size $shifts]} {
         error "no output path found for the early arcs"
     }
-    set derates [lsearch -all -inline -regexp [split $text \n] {^\s*set_timing_derate }]
-    if {![llength $derates]} {
-        error "$model_sdc: no set_timing_derate to restore"
-    }
     foreach line $derates {
         eval $line
     }
@@ -217,33 +336,3 @@ if {$level eq "parakeet_mlse"} {
     puts "$min_model: $moved output tables moved to the early paths"
 }
 
-set report [open $build/6_final_$corner.rpt w]
-puts $report "$level routed, extracted at $corner, functional constraints, no driving cell on the clock ports"
-foreach delay {max min} {
-    set worst [[lindex [find_timing_paths -path_delay $delay] 0] slack]
-    puts $report [format "%s WNS %.1f ps" [expr {$delay eq "max" ? "setup" : "hold "}] [sta::time_sta_ui $worst]]
-}
-
-# clock arrival at the registers alone, by the same measure as the port budgets
-set times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict for {scene time} $corners {
-        lappend times [sta::time_sta_ui $time]
-    }
-}
-puts $report [format "registers latency min %.1f mean %.1f max %.1f ps, spread %.1f ps over %d pins" \
-    [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-    [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
-    [llength $times]]
-close $report
-utl::redirectFileAppendBegin $build/6_final_$corner.rpt
-report_tns -digits 1
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-report_checks -path_delay max -format full -digits 1
-report_checks -path_delay min -format full -digits 1
-utl::redirectFileEnd
-
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/$level.lef
-}
