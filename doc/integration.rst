@@ -10,9 +10,9 @@ from the chip, and it is powered from bumps over its own area. The ports
 and the register map are specified in :doc:`interface`, and the outline in
 :doc:`floorplan`.
 
-Measured figures below are those of run F
-(runs/2026-12-24-release-1.0.1.rst), the clean ``make signoff`` of commit
-0aa7aa0 that is release 1.0.1, unless a figure names another run. The
+Measured figures below are those of run G
+(runs/2026-12-25-release-1.0.2.rst), the ``make signoff`` of commit
+ec78387 that is release 1.0.2, unless a figure names another run. The
 hand-off folder is built from that run.
 
 Clocks
@@ -57,7 +57,7 @@ against the insertion delay that the block's Liberty view gives on each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). Each view
 gives the early and the late arrival, with the 5% derate, at the register
 from which the port budgets count, which is the register nearest the mean
-arrival. The rising-edge figures of release 1.0.1 are below.
+arrival. The rising-edge figures of release 1.0.2 are below.
 
 .. list-table::
    :header-rows: 1
@@ -67,19 +67,19 @@ arrival. The rising-edge figures of release 1.0.1 are below.
      - TT
      - FF
    * - ``clk``, early to late
-     - 362.0 to 422.1 ps
-     - 276.0 to 318.8 ps
-     - 227.0 to 261.9 ps
+     - 357.5 to 418.7 ps
+     - 272.8 to 315.4 ps
+     - 223.4 to 259.7 ps
    * - ``ctrl_clk``, early to late
-     - 369.6 to 419.0 ps
-     - 275.0 to 310.6 ps
-     - 218.3 to 246.0 ps
+     - 370.6 to 420.0 ps
+     - 275.7 to 311.5 ps
+     - 219.0 to 246.8 ps
 
 The mean clock arrival at the block's registers, against which the port
-budgets count, is 414.1 ps after the ``clk`` pin at SS, 310.9 ps at TT and
-253.8 ps at FF, and 410.8, 302.6 and 238.7 ps after the ``ctrl_clk`` pin
+budgets count, is 410.9 ps after the ``clk`` pin at SS, 308.1 ps at TT and
+251.2 ps at FF, and 413.8, 304.5 and 240.1 ps after the ``ctrl_clk`` pin
 (the top's sign-off, which adds the SDC's driver of the clock ports). The
-block's own ``clk`` registers spread over 96.3 ps at SS.
+block's own ``clk`` registers spread over 100.1 ps at SS.
 
 Resets
 ------
@@ -234,17 +234,21 @@ Timing model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's Liberty views turn these budgets into constraints at its pins.
-Input pins carry setup and hold constraints taken from the derated paths,
-counted from the first pin that each input drives, so that the chip's own
-driver gives the delay into the pin. Output pins carry clock-to-output arcs
-over the load, as the timer writes them from the late path without derate;
-the chip's timing applies its derate to them, as the comparison below does.
-Each model has an early twin, ``parakeet_mlse_CORNER_min.lib``, whose
-output arcs are moved to the early path, edge by edge; read it with
-``read_liberty -min`` beside the model (read with ``-max``), or the hold at
-the outputs reads later than the block gives it. The clock insertion holds
-the block's 5% derate. The views are written with the test pins free, so
-they also carry the shift paths.
+They are written from the block and its four slices as final netlists with
+their extracted parasitics, timed flat, one corner a session. Input pins
+carry setup and hold constraints taken from the derated paths. Each counts
+the data delay from the input's arrival, less the delay that the SDC's
+driving cell gives into the pin's lumped capacitance, because that is the
+delay the chip's timer adds at the view's pin; the wire inside the block is
+therefore counted. Output pins carry clock-to-output arcs over the load, as
+the timer writes them from the late path without derate, and the chip's
+timing applies its derate to them, as the comparison below does. Each model
+has an early twin, ``parakeet_mlse_CORNER_min.lib``, whose output arcs are
+moved to the early path, edge by edge; read it with ``read_liberty -min``
+beside the model (read with ``-max``), or the hold at the outputs reads
+later than the block gives it. The clock insertion holds the block's 5%
+derate. The views are written with the test pins free, so they also carry
+the shift paths.
 
 The table compares the views with the flat timing of the block and its
 four slices against the same SDC, port group by port group. The view's
@@ -253,92 +257,77 @@ placed on the view, counted from its clock insertion (``make model-ports``,
 build/model_ports/REPORT), and the flat figures are the worst slack of the
 same group's paths (checks/flat_timing). The functional groups are timed
 in ``func`` and the scan ports in ``scan_shift``, setup at SS and hold at
-FF, with the port of each worst path. Every figure is from run F's routed
-databases.
+FF, with the port of each worst path. Every figure is from run G.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - port group, run F
+   * - port group, run G
      - setup SS, view
      - setup SS, flat
      - hold FF, view
      - hold FF, flat
    * - samples, ``s_axis_tdata`` in
-     - +407.3
-     - +406.7
-     - +8.1
-     - +6.3
+     - +399.9
+     - +398.3
+     - +5.1
+     - +4.9
    * - handshakes, ``s_axis_tvalid`` and ``m_axis_tready`` in,
        ``s_axis_tready`` and ``m_axis_tvalid`` out
-     - +45.7
-     - +42.9
-     - +12.8
-     - +11.0
+     - +80.7
+     - +76.6
+     - +13.6
+     - +13.4
    * - decisions, ``m_axis_tdata`` out
-     - +320.1
-     - +320.0
-     - +61.2
-     - +62.0
+     - +323.7
+     - +324.7
+     - +48.7
+     - +47.7
    * - AXI4-Lite, ``s_axil_*``
-     - +803.2
-     - +802.1
-     - +9.8
-     - +9.4
+     - +796.4
+     - +795.3
+     - +10.7
+     - +10.2
    * - scan, ``scan_in`` and ``scan_out`` in ``scan_shift``
-     - +7473.4
-     - +7456.5
-     - +7.1
-     - +16.5
+     - +7419.2
+     - +7415.1
+     - +16.9
+     - +16.8
 
-Figures are in ps. The worst ports are ``s_axis_tdata[47]`` (setup) and
-``s_axis_tdata[29]`` (hold) for the samples, ``m_axis_tready`` (setup)
-and ``s_axis_tvalid`` (hold) for the handshakes, ``m_axis_tdata[4]``
-(setup) and ``m_axis_tdata[14]`` (hold) for the decisions,
-``s_axil_awaddr[7]`` and ``s_axil_awvalid`` for AXI4-Lite, and
-``scan_in[0]`` (setup) and ``scan_in[16]`` (hold, view) or ``scan_in[20]``
-(hold, flat) for the scan ports. At TT, and in hold at SS, the functional
-groups agree as closely (within 2.8 ps).
+Figures are in ps. The view and the flat run find the same worst port in
+every group: ``s_axis_tdata[49]`` (setup) and ``s_axis_tdata[23]`` (hold)
+for the samples, ``m_axis_tready`` and ``s_axis_tvalid`` for the
+handshakes, ``m_axis_tdata[2]`` and ``m_axis_tdata[14]`` for the
+decisions, ``s_axil_awvalid`` and ``s_axil_rready`` for AXI4-Lite, and
+``scan_in[3]`` and ``scan_in[19]`` for the scan ports. At FF the views
+agree with flat timing within 1.3 ps in every group, setup and hold, and
+at TT within 2.4 ps. At SS the differences reach 4.5 ps, and all but the
+decisions' setup (1.0 ps worse in the view) lie on the optimistic side:
+the scan inputs' hold (``scan_in[16]``, +32.7 against +28.2 ps), the
+handshakes' setup and hold (4.1 and 3.9 ps) and the samples' hold
+(3.9 ps). These remaining differences were not traced.
 
-In every functional group the views agree with flat timing within 2.8 ps:
-up to 2.8 ps more optimistic at the samples and handshakes, and 0.8 ps
-more pessimistic at the decisions' hold. These small differences were not
-traced further. The scan ports differ more, for two causes found in the
-path reports and not yet removed:
+The views of earlier releases differed more. Release 1.0 (commit fcc37be,
+run D) read the SDC, which picks the budget's reference register, before
+the timer had the extracted parasitics, and took the driving cell off
+every input, so it differed by up to 28 ps. Release 1.0.1 (commit 0aa7aa0,
+run F) agreed within 2.8 ps in the functional groups, but read the scan
+inputs' hold 9.4 ps worse and their setup 17 ps better than flat timing.
+It counted the input checks from the first driven pin, which leaves out the
+wire of a long port net (``scan_in[16]``, 16.3 fF, where the driver gives
+26.5 ps flat and 12.1 ps into the lumped pin), and it was written on the
+slices' views, whose checks carry no derate and are single values taken
+at the edge of the slice's budget driver, while the block's net gives
+``u_slice0``'s ``scan_in[1]`` a 51 ps edge. Written from run F's
+databases, the present script's views agree with flat timing within
+3.4 ps in every group at SS, TT and FF (runs/2026-12-25-release-1.0.2.rst).
 
-- Hold of the scan inputs reads 9.4 ps more pessimistic in the view. The
-  net from ``scan_in[16]`` to its first buffer is long (16.3 fF), and flat
-  timing gives the driver 26.5 ps into it, with a 77 ps edge at the far
-  end, where the chip's driver into the view's lumped pin capacitance
-  gives 12.1 ps. The view counts from the far end and so leaves out the
-  wire's share of that delay.
-- Setup of the scan inputs reads 17 ps more optimistic in the view. The
-  chains enter the slices, and the slice's views, through which the
-  block's view sees those paths, are written without the derate.
-
-Both leave the scan ports more than 7 ns of setup slack in shift, and the
-first is on the safe side for the chip.
-
-Release 1.0's views (commit fcc37be, run D) differed from flat timing by
-up to 28 ps. The script that writes them read the SDC, which picks the
-budget's reference register, before the timer had the extracted
-parasitics, so they counted from a register 28 ps later at SS; and it took
-the driving cell off every input where only the clock ports' must go.
-Views written from run F's databases by the script of commit d5ac020,
-which corrects those two (the script of run E, whose routed databases
-are bit for bit those of run F), still read the decisions' hold 10.4 ps
-(FF) to 25.7 ps (SS) better than flat, because the one arc of each output
-came from the late path, and the scan inputs' hold 4.8 ps better, because
-the input checks counted the driver's delay, which the chip's driver adds
-again. Release 1.0.1 carries the early twin and counts the input checks
-from the first driven pin.
-
-The hold constraints at the input pins are large (175 to 211 ps at FF on
+The hold constraints at the input pins are large (180 to 210 ps at FF on
 ``s_axis_tdata``) because the port registers are clocked well after the
 clock pin. The chip must hold each input that long after the clock edge at
 the block's pin, which the budget's minimum delay of 0 from the registers'
-mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.3 ns
+mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.7 ns
 at SS, because it reaches every scan flop and clock gate, so it must be
 static in functional operation and settle within the tester's period in
 scan test.
@@ -389,7 +378,7 @@ of the edge, so every other group keeps its order.
 
 The routed pin positions are in ``pin_order.tsv`` of the hand-off, written
 from the routed database and compared there with flow/parakeet_mlse.pins.
-In run F the groups span the south edge as follows, measured from the
+In run G the groups span the south edge as follows, measured from the
 block's west edge to the pins' centres, all on M5.
 
 .. list-table::
@@ -492,8 +481,8 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run F the
-block draws 72.94 mW at TT on that workload, about 104 mA on each rail at
+eleven macros) to the power that their Liberty views give. In run G the
+block draws 72.96 mW at TT on that workload, about 104 mA on each rail at
 0.7 V and 130 mA at 1.25 times, of which 14.28 mW in each slice. The SRAM figures are estimates, so
 this figure is an estimate too.
 
@@ -501,7 +490,7 @@ Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run F's figures.
+run G's figures.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +499,7 @@ run F's figures.
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run F, worst rail at peak power
+     - run G, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -518,7 +507,7 @@ run F's figures.
    * - top grid, from the bumps to the slice pins and the strip's cells
      - 1.9% (13.3 mV)
      - 2.375% (16.6 mV)
-     - 1.39% (9.71 mV, VSS)
+     - 1.40% (9.79 mV, VSS)
    * - total at the worst slice instance
      - 2.4% (16.8 mV)
      - 3.0% (21 mV)
@@ -528,7 +517,7 @@ Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run F stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
+instance of run G stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
 which is what the block leaves to the chip's grid if the chip's share is
 counted against the same 3%. The IR maps per rail, for the top and for
 each slice instance, and the per-instance table come with the hand-off.
@@ -536,7 +525,7 @@ each slice instance, and the per-instance table come with the hand-off.
 .. list-table::
    :header-rows: 1
 
-   * - rail, run F, at 1.25 times peak power
+   * - rail, run G, at 1.25 times peak power
      - ``u_slice0``
      - ``u_slice1``
      - ``u_slice2``
@@ -547,13 +536,13 @@ each slice instance, and the per-instance table come with the hand-off.
      - 1.97%
      - 2.01%
      - 2.07%
-     - 1.64%
+     - 1.63%
    * - VSS, top grid plus slice grid
      - 1.87%
      - 1.74%
      - 1.59%
      - 1.85%
-     - 1.73%
+     - 1.75%
 
 Scan
 ----
@@ -598,7 +587,7 @@ scan-chain file of each level.
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
 specifies, so the scan outputs are constant in functional operation. The
 four-state reset check shows every scan output known after reset on the
-final netlists of run F, and the scan flush shifts every chain of both
+final netlists of run G, and the scan flush shifts every chain of both
 netlists.
 
 Memory BIST
@@ -618,7 +607,7 @@ BIST ends the datapath restarts as after a core reset, so the sample stream
 begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values, and the fail bits stay until the next
 start or core reset. Software should poll ``DONE`` and then check that the
-fail bits are zero. In run F BIST passed in the gate-level simulation of
+fail bits are zero. In run G BIST passed in the gate-level simulation of
 both levels' final netlists.
 
 Hand-off files
@@ -671,7 +660,8 @@ records every file in a manifest.
        model against flat timing). Library names end in ``_min``.
    * - ``lib/mlse_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Liberty
-     - the slice's timing models, on which the block was timed
+     - the slice's timing models, on which the block was placed, routed
+       and signed off, with input checks taken like the block's
    * - ``netlist/parakeet_mlse.v``, ``netlist/mlse_slice.v``
      - Verilog
      - final netlists with scan, for LVS, gate-level simulation and timing
@@ -741,8 +731,8 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-Release 1.0.1 was handed off from run F: on the checkout of commit 0aa7aa0
+Release 1.0.2 was handed off from run G: on the checkout of commit ec78387
 after its ``make signoff``, every step of ``make handoff`` passed, and the
 manifest names that commit with runs/signoff.csv changed, which is the
-run's own record. Release 1.0 (commit fcc37be, run D) was handed off the
-same way with the earlier views.
+run's own record. Releases 1.0 (commit fcc37be, run D) and 1.0.1 (commit
+0aa7aa0, run F) were handed off the same way with the earlier views.

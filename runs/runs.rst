@@ -149,3 +149,13 @@ not give yet.
      - 0
      - 0
      - top 3,389.3, slice 3,929.4
+   * - 2026-12-25-release-1.0.2.rst, run G (release 1.0.2)
+     - 949e299, then ec78387 from the top's views on
+     - both, ``make signoff`` in a fresh clone
+     - SIGNOFF PASS at both levels, every own check passes
+     - top +73.2, slice +234.0
+     - 0
+     - top +0.6, slice +7.0
+     - 0
+     - 0
+     - top 3,407.4, slice 3,929.4
