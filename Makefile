@@ -90,7 +90,7 @@ slice-stitch: slice-place
 		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD_LATE) flow/scan_stitch.tcl)
 
 slice-cts: slice-stitch
-	$(call run_stage,$(SLICE),cts,build/$(SLICE)/stitch.stamp flow/cts.tcl constraints/$(SLICE).func.sdc \
+	$(call run_stage,$(SLICE),cts,build/$(SLICE)/stitch.stamp flow/cts.tcl flow/slice_clock.tcl constraints/$(SLICE).func.sdc \
 		$(SETTINGS), LEVEL=$(SLICE) $(OPENROAD_LATE) flow/cts.tcl)
 
 slice-grt: slice-cts
@@ -167,7 +167,7 @@ top-stitch: top-place
 		$(SETTINGS), $(TOP_ENV) $(OPENROAD_LATE) flow/scan_stitch.tcl)
 
 top-cts: top-stitch
-	$(call run_stage,$(TOP),cts,build/$(TOP)/stitch.stamp flow/cts.tcl constraints/$(TOP).func.sdc \
+	$(call run_stage,$(TOP),cts,build/$(TOP)/stitch.stamp flow/cts.tcl flow/strip_clock.tcl constraints/$(TOP).func.sdc \
 		$(SETTINGS), $(TOP_ENV) $(OPENROAD_LATE) flow/cts.tcl)
 
 top-grt: top-cts

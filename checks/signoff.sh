@@ -46,6 +46,7 @@ wait $top_signoff $scan_flush
 # the checks that read the sign-off runs' parasitics and IR results
 step flat_timing make -C checks/flat_timing all bad
 step ir_instances make -C checks/ir_instances report bad
+step clock_tree make -C checks/clock_tree report bad
 
 # the block's timing models by port group, for the integration notes beside the flat run's figures
 step model_ports make model-ports

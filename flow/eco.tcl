@@ -1,5 +1,8 @@
 source flow/settings.tcl
-load_checkpoint_corners $route_db
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [expr {$round == 1 ? $route_db : $eco_db}]
+set eco_parasitics [expr {$round == 1 ? "$build/5_3_eco_before.spef" : "$build/5_3_eco_after.spef"}]
+load_checkpoint_corners $eco_input
 set_thread_count $late_threads
 set block [ord::get_db_block]
 
@@ -15,7 +18,7 @@ proc extract {path} {
     }
 }
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/5_3_eco_before.spef
+    read_spef -corner $corner $eco_parasitics
 }
 
 set ::clock_tree_built 1
@@ -24,8 +27,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
+# find_timing_paths gives the worst path of each path group, clk's first, so the worst of the corner is the
+# least of them. Release 1.0.2's eco read clk's 5.1 ps here while ctrl_clk held 0.6 ps.
 proc worst_slack_at {corner delay} {
-    return [sta::time_sta_ui [[lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]]
+    set slacks [lmap end [find_timing_paths -scenes $corner -path_delay $delay] { $end slack }]
+    return [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]
 }
 set before [list [worst_slack_at SS max] [worst_slack_at FF min] [sta::max_slew_violation_count]]
 puts [format "routed: setup SS %.1f ps, hold FF %.1f ps, %d slew misses" {*}$before]
@@ -65,7 +71,7 @@ proc take_up {names} {
 # resized, moved or reconnected cells are routed again, and every other wire stays as sign-off will see it. Unchanged cells are locked while the new ones are legalized, since
 # a cell that moved under a kept wire would leave that wire on its old pin.
 set repaired 0
-if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} {
+if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $before 2] > 0} {
     set states [instance_states]
     global_route -start_incremental
     repair_design {*}$repair_design_args
@@ -214,12 +220,12 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < 0 || [lindex $before 2] > 0} 
 
 # extraction drops the router's patches from the database in memory, so the checkpoint is written before
 # it after a repair, and is the routed one unchanged otherwise
-if {!$repaired} {
+if {!$repaired && $round == 1} {
     file copy -force $route_db $eco_db
 }
 
-set report [open $build/5_3_eco.rpt w]
-puts $report "$level after the eco, extracted, scan_en and test_mode free"
+set report [open $build/5_3_eco.rpt [expr {$round == 1 ? "w" : "a"}]]
+puts $report "$level after eco round $round, extracted, scan_en and test_mode free"
 puts $report [format "before: setup SS %.1f ps, hold FF %.1f ps, %d slew misses" {*}$before]
 puts $report [format "after:  setup SS %.1f ps, hold FF %.1f ps, %d slew misses" [worst_slack_at SS max] \
     [worst_slack_at FF min] [sta::max_slew_violation_count]]
@@ -236,3 +242,12 @@ utl::redirectFileAppendBegin $build/5_3_eco.rpt
 report_checks -scenes FF -path_delay min -group_path_count 3 -format full -digits 1
 report_check_types -max_slew -violators
 utl::redirectFileEnd
+
+# The repair times the nets that it splits on their old parasitics until they are routed and extracted. In
+# release 1.0.2 a hold buffer on a scan input took 3.4 fF off reg_rdata[14]/QN, and its path to
+# s_axil_rdata[14] lost 6.9 ps that the repair had not seen. A second round repairs on this round's
+# extraction where the first left hold under the target.
+if {$repaired && $round == 1 && [worst_slack_at FF min] < $hold_target} {
+    set ::env(ECO_ROUND) 2
+    exec openroad -no_init -no_splash -threads $late_threads -exit flow/eco.tcl >@ stdout 2>@ stderr
+}

@@ -20,8 +20,11 @@ set last [lsearch -start $first -glob $route_log "*Total wirelength*"]
 set congestion [lrange $route_log $first $last]
 estimate_parasitics -global_routing
 
+# find_timing_paths gives the worst path of each path group, clk's first, so the worst of the corner is the
+# least of them. Release 1.0.2's eco read clk's 5.1 ps while ctrl_clk held 0.6 ps.
 proc worst_slack_at {corner delay} {
-    return [sta::time_sta_ui [[lindex [find_timing_paths -scenes $corner -path_delay $delay] 0] slack]]
+    set slacks [lmap end [find_timing_paths -scenes $corner -path_delay $delay] { $end slack }]
+    return [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]
 }
 set before [list [worst_slack_at SS max] [worst_slack_at FF min]]
 puts [format "at global route: setup SS %.1f ps, hold FF %.1f ps" {*}$before]

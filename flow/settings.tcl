@@ -51,6 +51,7 @@ switch $level {
         set clock_tree_args {}
         set clock_wire_max {}
         set routing_hold_margin 10
+        # the flow and sign-off agreed within 0.1 ps at the slice's 200 worst hold endpoints in release 1.0.2
         set eco_hold_margin 5
         set repair_design_args {}
         set port_groups {samples smp_* taps tap_* decisions dec_* bist bist_*}
@@ -70,8 +71,10 @@ switch $level {
         # Detailed routing cost the first pass up to 17 ps of hold against the global route's estimate, on a
         # few paths. The eco repairs those on the extracted wires, so the margin here covers the usual loss.
         set routing_hold_margin 10
-        # the eco reroutes only the nets that it changed, which moved hold by under a ps in its trial
-        set eco_hold_margin 5
+        # Sign-off's hold target is 5 ps. With SS and FF in one session the flow drops the FF arc of the RVT
+        # XOR2, XNOR2 and HAxp5 cells that the SS view lacks, and reads their paths up to 5.8 ps better than
+        # sign-off at FF, so the eco repairs to 5 ps plus that.
+        set eco_hold_margin 11
         # The tap buses cross three slices from the LMS on a single buffer, and some select nets drive 40
         # loads; both read under the slew limit on the placement estimate and over it once routed.
         set repair_design_args {-slew_margin 20 -max_wire_length 160}
@@ -159,6 +162,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
+set hold_target 5.0
 set clock_delay_buffer {BUFx4_ASAP7_75t_L A Y}
 set clock_balance_tolerance 5.0
 set clock_balance_stages 40
@@ -166,6 +170,31 @@ set clock_leaf_slew 45.0
 set clock_leaf_tolerance 8.0
 set clock_leaf_rounds 4
 set scan_leaf_strip 20.0
+
+# the top's clk distribution: regions along the strip, branches of up to ten leaves, leaves of up to 20
+# registers within 24 um, sized from these lists
+set strip_regions 16
+set branch_max_loads 10
+set leaf_max_sinks 20
+set leaf_max_span 24.0
+set feed_spacing 60.0
+set node_buffer BUFx12f_ASAP7_75t_L
+set tap_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set leaf_buffers {}
+set leaf_gates {}
+foreach vt {L R} {
+    foreach size {2 3 4 5 6f 8 10 12f} {
+        lappend leaf_buffers BUFx${size}_ASAP7_75t_$vt
+    }
+    foreach size {1 2 3 4 5} {
+        lappend leaf_gates ICGx${size}_ASAP7_75t_$vt
+    }
+}
+set clock_sizing_rounds 3
+# about half the delay of a clock delay buffer at SS
+set clock_leaf_early 12.0
+# setup at SS that the slices' feeds keep on the paths to and from the slices
+set slice_setup_floor 60.0
 set scan_head_window 16
 
 # routing

@@ -1,0 +1,278 @@
+set design $::env(DESIGN)
+set corner $::env(CORNER)
+set sdc_file $::env(SDC)
+set netlists $::env(NETLISTS)
+set parasitics $::env(PARASITICS)
+set sinks_file $::env(SINKS)
+set block_clocks [expr {[info exists ::env(BLOCK_CLOCKS)] ? $::env(BLOCK_CLOCKS) : ""}]
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]
+set name "clock tree $design $corner"
+
+set ::env(LEVEL) $design
+source flow/settings.tcl
+
+set problems {}
+
+proc problem {text} {
+    lappend ::problems $text
+    puts "$::name: $text"
+}
+
+proc stop {status text} {
+    puts "$::name: $text"
+    puts "$::name: FAIL"
+    exit $status
+}
+
+# ctrl_clk is divided from clk outside the block and has a port of its own, so no path joins the two ports
+proc expected {line} {
+    if {[regexp {^Warning 1062: .*generated clock \S+ source pin (\S+) missing paths} $line -> pin]} {
+        return [llength [get_ports -quiet -filter direction==input $pin]]
+    }
+    return 0
+}
+
+# Every warning or error of a command counts as a problem, and the messages go to the log as well.
+proc checked {script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} result]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        stop 1 "[lindex [split $result \n] 0]"
+    }
+    foreach line [split $text \n] {
+        if {[regexp {^(Warning|Error)} $line] && ![expected $line]} {
+            problem $line
+        }
+    }
+    return $result
+}
+
+# inputs
+set macros [concat $slice_macros $top_macros]
+set liberty [concat [liberty_files $corner] [lmap macro $macros {string cat $platform/lib/NLDM/$macro.lib}] $views]
+set spef_pairs {}
+foreach entry $parasitics {
+    if {[regexp {^([^=]+)=(.+)$} $entry -> instance path]} {
+        lappend spef_pairs [list $instance $path]
+    } else {
+        lappend spef_pairs [list {} $entry]
+    }
+}
+# the top's SPEF must come before the blocks' so that they join at the block pins
+set spef_pairs [lsort -index 0 $spef_pairs]
+foreach path [concat $liberty $netlists [lmap pair $spef_pairs {lindex $pair 1}] $sdc_file] {
+    if {![file readable $path]} {
+        stop 2 "missing $path"
+    }
+}
+if {![llength $spef_pairs]} {
+    stop 2 "no parasitics given"
+}
+
+# libraries and netlists
+suppress_msg 1212
+foreach path $liberty {
+    checked {read_liberty $path}
+}
+foreach path $netlists {
+    checked {read_verilog $path}
+}
+# taps and fillers have no Liberty and link as black boxes without pins
+sta::redirect_string_begin
+set linked [link_design $design]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+foreach line [split $text \n] {
+    if {[regexp {^(Warning|Error)} $line] && ![regexp {^Warning 198: .* module \S+ not found} $line]} {
+        problem $line
+    }
+}
+if {!$linked} {
+    stop 1 "$design does not link"
+}
+set unlinked 0
+foreach instance [get_cells -quiet -hierarchical -filter is_hierarchical==0 *] {
+    if {[$instance liberty_cell] eq "NULL" && [llength [get_pins -quiet -of_objects $instance]]} {
+        incr unlinked
+    }
+}
+if {$unlinked} {
+    stop 1 "$unlinked instances with pins are neither a Liberty cell nor a module"
+}
+
+# constraints and parasitics
+# The SDC is read before the parasitics, because sta times a load set after them wrongly until they are read
+# again. Without clock_tree_built the port budgets count from the ideal clock edge, which moves no arrival.
+checked {read_sdc $sdc_file}
+set_propagated_clock [all_clocks]
+foreach pair $spef_pairs {
+    lassign $pair instance path
+    if {$instance eq ""} {
+        checked {read_spef $path}
+    } else {
+        checked {read_spef -path $instance $path}
+    }
+}
+
+# annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    problem "no parasitic annotation report"
+}
+set unannotated 0
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+        set section [expr {$partially eq "" ? "none" : "partial"}]
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+        # a port's net has the port's name
+        if {[llength [get_ports -quiet $driver]]} {
+            set net [get_nets -quiet $driver]
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+        }
+        set loads 0
+        if {[llength $net]} {
+            set loads [expr {[llength [get_pins -quiet -of_objects $net -filter direction==input]]
+                + [llength [get_ports -quiet -of_objects $net -filter direction==output]]}]
+        }
+        if {$section eq "partial" || $loads} {
+            incr unannotated
+            if {$unannotated <= 5} {
+                problem "$driver: net without full parasitics"
+            }
+        }
+    }
+}
+if {$unannotated} {
+    problem "$unannotated drivers with loads lack parasitics"
+}
+
+# sinks
+sta::find_timing 1
+
+proc block_of {pin} {
+    set parent [[$pin instance] parent]
+    if {$parent eq [sta::top_instance]} {
+        return $::design
+    }
+    while {[$parent parent] ne [sta::top_instance]} {
+        set parent [$parent parent]
+    }
+    return [get_full_name $parent]
+}
+
+# The rising edge at the pin is taken, with its latency from the clock's rising edge at the port. A falling
+# arrival past half the period would mean an inverted branch, which the tree must not have.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+        return {}
+    }
+    return [list $early $late]
+}
+
+# all_registers leaves out the clock gates, and a block read as its timing view may have no register
+set rows {}
+set unclocked {}
+set extra {}
+foreach gate [get_cells -quiet -hierarchical -filter ref_name=~ICG* *] {
+    lappend extra {*}[get_pins -quiet -of_objects $gate -filter lib_pin_name==CLK]
+}
+foreach block [get_cells -quiet -filter is_hierarchical==0 *] {
+    if {[get_property $block ref_name] in $blackboxes} {
+        foreach port $block_clocks {
+            lappend extra {*}[get_pins -quiet -of_objects $block -filter lib_pin_name==$port]
+        }
+    }
+}
+foreach pin [lsort -unique [concat [all_registers -clock_pins] $extra]] {
+    set cell [get_property [$pin instance] ref_name]
+    if {$cell in $macros} {
+        set kind sram
+    } elseif {[string match ICG* $cell]} {
+        set kind clock_gate
+    } elseif {$cell in $blackboxes} {
+        set kind block_pin
+    } else {
+        set kind register
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        lappend unclocked "[get_full_name $pin] ([llength $clocks] clocks)"
+        continue
+    }
+    set times [arrival $pin]
+    if {![llength $times]} {
+        lappend unclocked "[get_full_name $pin] (no arrival)"
+        continue
+    }
+    lappend rows [list $kind [get_full_name $clocks] [block_of $pin] [get_full_name $pin] $cell {*}$times]
+}
+if {[llength $unclocked]} {
+    problem "[llength $unclocked] clock pins without exactly one clock, e.g. [lindex $unclocked 0]"
+}
+
+# A block's clock pin in the flat design is a hierarchical pin, which has no arrival of its own, so the
+# first cells behind it are taken. The pin itself is timed with the block's view.
+set roots {}
+foreach block [get_cells -quiet -filter is_hierarchical==1 *] {
+    foreach port $block_clocks {
+        set net [get_nets -quiet [get_full_name $block]/$port]
+        foreach pin [get_pins -quiet -of_objects $net -filter direction==input] {
+            if {[[$pin instance] is_leaf]} {
+                lappend roots $pin
+            }
+        }
+    }
+}
+foreach pin $roots {
+    set clocks [get_property $pin clocks]
+    set times [arrival $pin]
+    if {[llength $clocks] != 1 || ![llength $times]} {
+        problem "[get_full_name $pin]: no clock arrival"
+        continue
+    }
+    lappend rows [list root [get_full_name $clocks] [block_of $pin] [get_full_name $pin] \
+        [get_property [$pin instance] ref_name] {*}$times]
+}
+
+set half_period {}
+foreach clock [all_clocks] {
+    dict set half_period [get_full_name $clock] [expr {[get_property $clock period] / 2.0}]
+}
+set inverted 0
+foreach row $rows {
+    if {[lindex $row 6] >= [dict get $half_period [lindex $row 1]]} {
+        incr inverted
+    }
+}
+if {$inverted} {
+    problem "$inverted sinks rise more than half a period after their clock, as if on an inverted branch"
+}
+
+set file [open $sinks_file w]
+puts $file "kind,clock,block,pin,cell,early_ps,late_ps"
+foreach row [lsort -dictionary -index 3 $rows] {
+    lassign $row kind clock block pin cell early late
+    set pin [string map {\\ {}} $pin]
+    puts $file [join [list $kind $clock $block $pin $cell [format %.2f $early] [format %.2f $late]] ,]
+}
+close $file
+
+set counts {}
+foreach row $rows {
+    dict incr counts "[lindex $row 2] [lindex $row 0] [lindex $row 1]"
+}
+dict for {key count} $counts {
+    puts "$name: $key $count"
+}
+if {[llength $problems]} {
+    stop 1 [lindex $problems end]
+}
+puts "$name: [llength $rows] sinks written"
