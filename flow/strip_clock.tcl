@@ -169,6 +169,38 @@ dict for {gate sinks} $gated {
     add_leaves $sinks [list leaf_gate $gate]
 }
 
+# A gate's copies all load its enable net, and in the first trial 23 copies gave it a 235 ps edge and the
+# gates 100 ps of setup time. Each region's copies get a buffer of their own on the enable.
+set enable_buffer BUFx4_ASAP7_75t_L
+set enable_buffers 0
+dict for {gate sinks} $gated {
+    set enable_net [[$gate findITerm ENA] getNet]
+    set by_region {}
+    foreach iterm [$enable_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "ENA" && [string match ICG* [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            dict lappend by_region [region_of [um $x]] [list $iterm [um $x] [um $y]]
+        }
+    }
+    if {[dict size $by_region] < 2} {
+        continue
+    }
+    dict for {region pins} $by_region {
+        lassign [centroid $pins] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] enable_buffer_[incr enable_buffers]]
+        $buffer setLocation [dbu $x] [dbu $y]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block [$buffer getName]_enable]
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            [lindex $pin 0] disconnect
+            [lindex $pin 0] connect $net
+        }
+    }
+}
+
 # branches and a tap in each region, empty regions left out
 set slots {}
 for {set region 0} {$region < $strip_regions} {incr region} {
@@ -258,9 +290,9 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "strip clock: %d leaves (%d gate copies) in %d regions, %d branches, root at %.1f %.1f um" \
-    [llength $leaf_drivers] [tcl::mathop::+ 0 {*}[dict values $gate_copies]] [dict size $region_leaves] \
-    [llength [dict get $level_drivers clock_branch]] {*}[lrange $root 1 2]]
+puts [format "strip clock: %d leaves (%d gate copies, %d enable buffers) in %d regions, %d branches, root at %.1f %.1f um" \
+    [llength $leaf_drivers] [tcl::mathop::+ 0 {*}[dict values $gate_copies]] $enable_buffers \
+    [dict size $region_leaves] [llength [dict get $level_drivers clock_branch]] {*}[lrange $root 1 2]]
 
 set port_registers {}
 foreach {group patterns} $port_groups {
