@@ -347,7 +347,7 @@ proc mean_arrival {pins} {
 proc worst_slew {pins} {
     set worst 0.0
     foreach pin $pins {
-        set worst [expr {max($worst, [sta::time_sta_ui [get_property $pin slew_max]])}]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
 }
