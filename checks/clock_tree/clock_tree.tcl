@@ -11,110 +11,27 @@ set name "clock tree $design $corner"
 set ::env(LEVEL) $design
 source flow/settings.tcl
 
-set problems {}
-
-proc problem {text} {
-    lappend ::problems $text
-    puts "$::name: $text"
-}
-
-proc stop {status text} {
-    puts "$::name: $text"
-    puts "$::name: FAIL"
-    exit $status
-}
-
-# ctrl_clk is divided from clk outside the block and has a port of its own, so no path joins the two ports
-proc expected {line} {
-    if {[regexp {^Warning 1062: .*generated clock \S+ source pin (\S+) missing paths} $line -> pin]} {
-        return [llength [get_ports -quiet -filter direction==input $pin]]
-    }
-    return 0
-}
-
-# Every warning or error of a command counts as a problem, and the messages go to the log as well.
-proc checked {script} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel 1 $script} result]
-    set text [sta::redirect_string_end]
-    puts -nonewline $text
-    if {$failed} {
-        stop 1 "[lindex [split $result \n] 0]"
-    }
-    foreach line [split $text \n] {
-        if {[regexp {^(Warning|Error)} $line] && ![expected $line]} {
-            problem $line
-        }
-    }
-    return $result
-}
+source checks/sta_session.tcl
 
 # inputs
 set macros [concat $slice_macros $top_macros]
 set liberty [concat [liberty_files $corner] [lmap macro $macros {string cat $platform/lib/NLDM/$macro.lib}] $views]
-set spef_pairs {}
-foreach entry $parasitics {
-    if {[regexp {^([^=]+)=(.+)$} $entry -> instance path]} {
-        lappend spef_pairs [list $instance $path]
-    } else {
-        lappend spef_pairs [list {} $entry]
-    }
-}
-# the top's SPEF must come before the blocks' so that they join at the block pins
-set spef_pairs [lsort -index 0 $spef_pairs]
-foreach path [concat $liberty $netlists [lmap pair $spef_pairs {lindex $pair 1}] $sdc_file] {
-    if {![file readable $path]} {
-        stop 2 "missing $path"
-    }
-}
-if {![llength $spef_pairs]} {
-    stop 2 "no parasitics given"
-}
+set spef_pairs [spef_pairs $parasitics]
+require_files [concat $liberty $netlists [lmap pair $spef_pairs {lindex $pair 1}] $sdc_file]
 
 # libraries and netlists
 suppress_msg 1212
 foreach path $liberty {
     checked {read_liberty $path}
 }
-foreach path $netlists {
-    checked {read_verilog $path}
-}
-# taps and fillers have no Liberty and link as black boxes without pins
-sta::redirect_string_begin
-set linked [link_design $design]
-set text [sta::redirect_string_end]
-puts -nonewline $text
-foreach line [split $text \n] {
-    if {[regexp {^(Warning|Error)} $line] && ![regexp {^Warning 198: .* module \S+ not found} $line]} {
-        problem $line
-    }
-}
-if {!$linked} {
-    stop 1 "$design does not link"
-}
-set unlinked 0
-foreach instance [get_cells -quiet -hierarchical -filter is_hierarchical==0 *] {
-    if {[$instance liberty_cell] eq "NULL" && [llength [get_pins -quiet -of_objects $instance]]} {
-        incr unlinked
-    }
-}
-if {$unlinked} {
-    stop 1 "$unlinked instances with pins are neither a Liberty cell nor a module"
-}
+read_netlists $design $netlists
 
 # constraints and parasitics
 # The SDC is read before the parasitics, because sta times a load set after them wrongly until they are read
 # again. Without clock_tree_built the port budgets count from the ideal clock edge, which moves no arrival.
 checked {read_sdc $sdc_file}
 set_propagated_clock [all_clocks]
-foreach pair $spef_pairs {
-    lassign $pair instance path
-    if {$instance eq ""} {
-        checked {read_spef $path}
-    } else {
-        checked {read_spef -path $instance $path}
-    }
-}
+read_parasitics $spef_pairs
 
 # annotation
 sta::redirect_string_begin

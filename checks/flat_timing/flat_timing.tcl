@@ -11,46 +11,7 @@ set name "flat $design $corner $mode"
 set ::env(LEVEL) $design
 source flow/settings.tcl
 
-set problems {}
-
-proc problem {text} {
-    lappend ::problems $text
-    puts "$::name: $text"
-}
-
-proc stop {status text} {
-    puts "$::name: $text"
-    puts "$::name: FAIL"
-    exit $status
-}
-
-# ctrl_clk is divided from clk outside the block and enters on a port of its own, so no path joins
-# the two ports. sta reports that for a generated clock on an input port, whose edges then count
-# from that port.
-proc expected {line} {
-    if {[regexp {^Warning 1062: .*generated clock \S+ source pin (\S+) missing paths} $line -> pin]} {
-        return [llength [get_ports -quiet -filter direction==input $pin]]
-    }
-    return 0
-}
-
-# Runs a command with its messages captured, so that every warning or error that it gives
-# counts as a problem. The messages are echoed to the log.
-proc checked {script} {
-    sta::redirect_string_begin
-    set failed [catch {uplevel 1 $script} result options]
-    set text [sta::redirect_string_end]
-    puts -nonewline $text
-    if {$failed} {
-        stop 1 "[lindex [split $result \n] 0]"
-    }
-    foreach line [split $text \n] {
-        if {[regexp {^(Warning|Error)} $line] && ![expected $line]} {
-            problem $line
-        }
-    }
-    return $result
-}
+source checks/sta_session.tcl
 
 proc ps {seconds} {
     if {$seconds eq ""} {
@@ -63,25 +24,8 @@ proc ps {seconds} {
 set liberty [concat [liberty_files $corner] [lmap macro [concat $slice_macros $top_macros] {
     string cat $platform/lib/NLDM/$macro.lib
 }]]
-set spef_pairs {}
-foreach entry $parasitics {
-    if {[regexp {^([^=]+)=(.+)$} $entry -> instance path]} {
-        lappend spef_pairs [list $instance $path]
-    } else {
-        lappend spef_pairs [list {} $entry]
-    }
-}
-# a block's SPEF is joined to the top's at the block's pins, and only if the top's comes first.
-# Read after a block's, the top's SPEF takes back every net that crosses the block's boundary.
-set spef_pairs [lsort -index 0 $spef_pairs]
-foreach path [concat $liberty $netlists [lmap pair $spef_pairs {lindex $pair 1}] $sdc_file] {
-    if {![file readable $path]} {
-        stop 2 "missing $path"
-    }
-}
-if {![llength $spef_pairs]} {
-    stop 2 "no parasitics given"
-}
+set spef_pairs [spef_pairs $parasitics]
+require_files [concat $liberty $netlists [lmap pair $spef_pairs {lindex $pair 1}] $sdc_file]
 
 # The kit's clock gates have a conditional clock-to-GCLK arc (ENA + !ENA*SE) for the falling edge
 # only. With scan_en held at 1 the timer takes that arc in place of the unconditional pair, so no
@@ -120,54 +64,11 @@ foreach path $liberty {
     }
 }
 
-# netlists
-foreach path $netlists {
-    checked {read_verilog $path}
-}
-# Physical cells (taps and fillers) have no Liberty and link as black boxes, which is
-# harmless only where the black box has no pins.
-sta::redirect_string_begin
-set linked [link_design $design]
-set text [sta::redirect_string_end]
-puts -nonewline $text
-foreach line [split $text \n] {
-    if {[regexp {^(Warning|Error)} $line] && ![regexp {^Warning 198: .* module \S+ not found} $line]} {
-        problem $line
-    }
-}
-if {!$linked} {
-    stop 1 "$design does not link"
-}
+set physical [read_netlists $design $netlists]
 set top_instance [sta::top_instance]
 set blocks [get_cells -quiet -filter is_hierarchical==1 *]
-set unlinked {}
-set physical 0
-foreach instance [get_cells -quiet -hierarchical -filter is_hierarchical==0 *] {
-    if {[$instance liberty_cell] ne "NULL"} {
-        continue
-    }
-    if {[llength [get_pins -quiet -of_objects $instance]]} {
-        lappend unlinked "[get_full_name $instance] ([get_property $instance ref_name])"
-    } else {
-        incr physical
-    }
-}
-if {[llength $unlinked]} {
-    stop 1 "[llength $unlinked] instances with pins are neither a Liberty cell nor a module, e.g. [lindex $unlinked 0]"
-}
-
 # parasitics
-proc read_parasitics {} {
-    foreach pair $::spef_pairs {
-        lassign $pair instance path
-        if {$instance eq ""} {
-            checked {read_spef $path}
-        } else {
-            checked {read_spef -path $instance $path}
-        }
-    }
-}
-read_parasitics
+read_parasitics $spef_pairs
 
 # constraints
 # The SDC places the port budgets at the mean clock arrival of the registers. Sign-off counts only
@@ -221,7 +122,7 @@ foreach macro $macros {
 }
 
 # loads set by the SDC after the parasitics are timed wrongly until these are read again
-read_parasitics
+read_parasitics $spef_pairs
 
 # checks
 # A driver whose net has no load (an unused input port, a dummy load of the clock tree) has no
