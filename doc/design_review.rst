@@ -1,21 +1,24 @@
 Design review
 =============
 
-The architecture was reviewed against the requirements before any design
-work started, by engineers who had no part in the plan and saw only the
-requirements and the plan. They worked concrete cases through it,
-recomputed its budgets and reported only the faults that they could show
-with a failing case. R1 to R10 are the faults found then, and R11 to R13
-were found in a second reading of the plan. Each fix belongs to the
-specification, the constraints or the flow.
+The architecture was read against the requirements before any design work
+started, apart from that work and with only the requirements and the plan
+in hand. The reading worked concrete cases through the plan, recomputed its
+budgets and reported only the faults that it could show with a failing
+case. R1 to R10 are the faults found then, and R11 to R13 came from a
+second reading of the plan. R14 was found by the layout check of the top's
+first full run. Each fix belongs to the specification, the constraints or
+the flow.
 
 The column "covered by" names the testbench run, assertion, sign-off check or
-script that covers each finding, and the status gives the commit of the run
-that showed it. Results are recorded in runs/.
+script that covers each case, and the status gives the release run that
+showed it. Run H is the ``make signoff`` of release 1.1
+(runs/2026-12-25-release-1.1.rst). Its bench runs passed on the RTL and on
+the final netlists of both levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 30 30 20 8
+   :widths: 5 7 28 28 18 14
 
    * - id
      - severity
@@ -38,7 +41,7 @@ that showed it. Results are recorded in runs/.
      - Testbench run ``drain``, which stops the input after a block and
        expects every decision up to that block and nothing more. The slice
        unit test with random gaps in the samples.
-     - passes: bench ``drain`` (9936aca)
+     - passes: bench ``drain`` (run H)
    * - R2
      - high
      - At full rate the first payload decisions of block b+1 reach the
@@ -51,7 +54,7 @@ that showed it. Results are recorded in runs/.
      - Testbench run ``overlap`` (noiseless case at full and at low rate,
        count zero) and run ``workload`` (count equal to the model's at
        16 dB).
-     - passes: bench ``overlap``, ``workload`` and ``stress`` (9936aca)
+     - passes: bench ``overlap``, ``workload`` and ``stress`` (run H)
    * - R3
      - high
      - BIST started with traffic in flight lets March reads meet
@@ -67,7 +70,7 @@ that showed it. Results are recorded in runs/.
        ``m_axis_tready`` low. No further decision may leave during BIST,
        ``BIST_STATUS`` must end with ``DONE`` and no fail bit, and the
        stream must restart at stream symbol 0.
-     - passes: bench ``bist`` (9936aca)
+     - passes: bench ``bist`` (run H)
    * - R4
      - high
      - Bumps repeat every 50 um and slices about every 80 um, so each slice
@@ -82,7 +85,10 @@ that showed it. Results are recorded in runs/.
        reported per rail and per instance.
      - Sign-off ``ir`` at both levels (limits 0.5% and 1.9%) and the
        per-instance IR report.
-     - slice part passes (0.41%, 3dbea6b); top not run
+     - passes: top grid 1.24% (VDD) and 1.20% (VSS), slice 0.41% and
+       0.36%, worst slice instance 2.07% of 0.7 V at 1.25 times peak
+       power (``u_slice3``, VDD), one or two pads of each rail over every
+       instance (run H)
    * - R5
      - medium
      - The slices start 64 cycles apart and each completes a decision row
@@ -95,7 +101,7 @@ that showed it. Results are recorded in runs/.
      - The packer overflow assertion in the splicer, exercised by the
        ``workload`` run and by the ``backpressure`` run with
        ``m_axis_tready`` toggling.
-     - passes: assertion held in every bench run (9936aca)
+     - passes: assertion held in every RTL bench run (run H)
    * - R6
      - medium
      - During a core reset alone the AXI4-Lite slave still accepted
@@ -107,7 +113,7 @@ that showed it. Results are recorded in runs/.
      - Testbench run ``resets`` (core reset alone in mid-traffic, accesses
        requested during it and in the first cycle after it). The csr unit
        test in tests/control/.
-     - passes: bench ``resets`` (9936aca)
+     - passes: bench ``resets`` (run H)
    * - R7
      - medium
      - The constraints put the ``ctrl_clk`` edges exactly on the ``clk``
@@ -122,7 +128,10 @@ that showed it. Results are recorded in runs/.
        window.
      - Sign-off ``slack`` in both modes at the slow and fast corners, and
        the ``sdc`` check. The clock requirement in :doc:`integration`.
-     - constraints pass early sign-off; slack of the top not run
+     - passes: the worst hold path between the clocks at FF,
+       ``reg_rdata[18]`` (``clk``) to ``s_axil_rdata[18]`` (``ctrl_clk``),
+       has +12.0 ps with 38 ps of uncertainty in both modes, the top's
+       setup has +75.8 ps at SS, and ``sdc`` passes (run H)
    * - R8
      - medium
      - The plan counted each SRAM at the larger of its Liberty power and
@@ -136,7 +145,10 @@ that showed it. Results are recorded in runs/.
        therefore above the required figures, and the IR report gives both
        parts.
      - Sign-off ``power`` and ``ir`` at both levels.
-     - not run at the top; the slice's power check passes
+     - passes: 71.37 mW for the block and 14.28 mW a slice at TT, with the
+       SRAMs at their Liberty power plus ``power.macro_mw`` (top 3.97 and
+       4.40 mW, slice 4.56 and 2.00 mW), and ``ir`` at both levels
+       (run H)
    * - R9
      - medium
      - The plan put the clocks, the resets and the 40 scan pins on the
@@ -149,7 +161,8 @@ that showed it. Results are recorded in runs/.
        control port. Every slice pin is on the slice's south edge.
      - The CI floorplan check of pin sides and order against
        flow/parakeet_mlse.pins.
-     - passes: floorplan check (9936aca)
+     - passes: layout check, 262 block pins and 67 slice pins on the
+       south edge in the order of the pin files (run H)
    * - R10
      - low
      - The LMS update was an arithmetic right shift without rounding,
@@ -160,7 +173,7 @@ that showed it. Results are recorded in runs/.
      - The model's own test of convergence with and without the rounding
        term. Testbench run ``lms`` (final taps equal to the model's and
        within 16 tap LSB of the channel).
-     - passes: model tests and bench ``lms`` (9936aca)
+     - passes: bench ``lms`` (run H); the model test runs in CI
    * - R11
      - high
      - Starting memory BIST lowered ``m_axis_tvalid`` under a beat that
@@ -171,7 +184,7 @@ that showed it. Results are recorded in runs/.
        the data behind it is discarded.
      - Testbench run ``bist``, which starts BIST with ``m_axis_tready`` low
        and a beat presented.
-     - passes: bench ``bist`` (9936aca)
+     - passes: bench ``bist`` (run H)
    * - R12
      - high
      - The taps that a block used depended on handshake timing, because a
@@ -184,7 +197,7 @@ that showed it. Results are recorded in runs/.
        same slice lie between the two blocks.
      - Testbench run ``backpressure`` (output stream exactly equal to the
        model's under random stalls on both streams) and run ``lms``.
-     - passes: bench ``backpressure``, ``stress`` and ``lms`` (9936aca)
+     - passes: bench ``backpressure``, ``stress`` and ``lms`` (run H)
    * - R13
      - high
      - The IR drop along the slice's M6 straps between the top's sparse M7
@@ -195,4 +208,119 @@ that showed it. Results are recorded in runs/.
        instance.
      - Sign-off ``ir`` of the slice and of the top, and the per-instance IR
        report.
-     - slice part passes (0.41%, 3dbea6b); top not run
+     - passes: slice 0.41% (VDD) fed only at the M7 crossings, which the
+       top's grid stage and the layout check hold in place, and worst
+       slice instance 2.07% of 0.7 V at 1.25 times peak power
+       (``u_slice3``, VDD) (run H)
+   * - R14
+     - medium
+     - With 20 scan ports and four fixed chains in each slice, the top's
+       3,597 ``clk`` flops were left on three chains of 1,199 flops
+       against 757 in a slice, so the top set the scan test time.
+     - 22 chains: five for the top's ``clk`` flops and one for
+       ``ctrl_clk``.
+     - The scan flush of every chain (checks/scan_flush) and the layout
+       check of chain lengths.
+     - passes: all 22 chains flush, slice chains 756 to 757 flops, top
+       chains 719 to 720 and 65 (run H)
+
+Release 1.1 cases
+-----------------
+
+Release 1.1 replaces the stock tree of the top's ``clk`` with one designed
+for the strip, and sets targets for the register spread, the hold margin
+and the clock power. Its plan was read in the same way before the work,
+against the requirements, the locked limits and the records of release
+1.0.2. Each case is covered in the record of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 28 18 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R15
+     - high
+     - The flow repairs hold to 10 ps after the tree and after global
+       routing and to 5 ps in the ECO. In run G the ECO left hold at FF at
+       +5.1 ps on the flow's extraction, and sign-off reads +0.6 ps. The
+       two timers therefore differ by at least 4.5 ps at an endpoint that
+       no comparison has found, and a larger repair target alone would not
+       show in sign-off.
+     - The flow's timer is compared with sign-off's endpoint by endpoint in
+       each mode and corner, the causes of the differences are fixed, and
+       any remainder is given as an explicit margin.
+     - Endpoint comparison table in the release 1.1 record. Sign-off hold
+       at FF at both levels.
+     - passes: the flow's timer is within 0.58 ps of sign-off at the worst
+       200 hold endpoints of both levels and modes at SS and FF (TT was
+       not compared). The rest comes
+       from the FF arcs of RVT XOR2, XNOR2 and HAxp5 that a two-corner
+       session drops, up to 5.8 ps at endpoints with at least 47.6 ps of
+       hold, which the 11 ps repair margin covers. The ECO reads its worst
+       slack over every clock. Sign-off hold at FF is +9.7 ps at the top
+       in both modes and +7.0 ps in the slice (run H)
+   * - R16
+     - high
+     - A 50 ps spread target that counts only the top's registers can pass
+       while the slices' registers run ahead of them. In run G at SS the
+       slices' clock pins are reached at 140 to 162 ps and a slice's
+       registers lie about 230 ps behind its pin, against a mean of 411 ps
+       for the top's ``clk`` registers (each the mean of early and late
+       arrival). The slices' registers are therefore 18 to 40 ps early,
+       and that offset stays in every path between the top and a slice.
+     - Each slice's register mean is reported against the top's mean at SS
+       and FF, and the slices' pin arrival is chosen from the paths between
+       the levels.
+     - Per-instance arrival table in the release 1.1 record. Flat timing in
+       both modes at every corner.
+     - passes: measured flat, the slices' registers lie -2.0, -4.2, +38.2
+       and -12.6 ps from the top's mean at SS and +7.4, +2.5, +21.8 and
+       -4.1 ps at FF (``u_slice0`` to ``u_slice3``). The feeds take 0, 1,
+       5 and 1 delay buffers, chosen from the worst hold at FF and setup
+       at SS over each slice's paths, and flat timing passes in both modes
+       at every corner (run H)
+   * - R17
+     - high
+     - The branch to the slices' clock pins and the top's registers scale
+       differently from SS to FF. A balance found at SS leaves the slices
+       late at FF, so the short paths from the top into a slice
+       (``smp_*``, ``rst_n``, ``bist_start``, and ``scan_in`` in scan
+       shift) lose hold, and the buffers that repair them are hidden in
+       the total hold-buffer count.
+     - The slices' arrival window is set from setup at SS and hold at FF
+       together. Hold buffers on the paths between the levels are counted
+       as a class of their own.
+     - Hold-buffer table by class. Flat timing hold at FF in both modes.
+     - passes: 538 hold buffers (scan 57, SRAM 77, port 147, functional
+       257) and none on the paths between the top and the slices (class
+       ``slice``), and flat hold at FF +8.1 ps in both modes (run H)
+   * - R18
+     - medium
+     - The power ceiling gave the top's own power as 15.9 mW, with parts
+       that did not add up to it, and named the wrong release as its
+       baseline. The 15.9 mW is the block less its four slices, which
+       includes 8.37 mW of the top's three SRAMs.
+     - Every part is taken from the sign-off power report of release 1.0.2
+       and shown to add up to each level's total. The baseline is release
+       1.0.2, clock 3.40 mW and combinational 0.99 mW, 4.39 mW together.
+     - Power table in the release 1.1 record.
+     - passes: the top's clock 1.86 mW and combinational 0.93 mW, 2.79 mW
+       together against 4.39 mW (run H)
+   * - R19
+     - medium
+     - If every target of release 1.1 had to pass, one missed target (for
+       example a spread of 58 ps) would keep the release from ever
+       finishing, and forcing it would make the README claim a figure that
+       was not met.
+     - The release's own targets are kept apart from the locked limits. A
+       target missed after three well-founded attempts is listed with its
+       best figure and cause, and the release ships if sign-off passes at
+       both levels.
+     - The README's status and the release 1.1 record.
+     - passes: the release's targets are listed with their figures in the
+       README and the record, and every one is met (run H)

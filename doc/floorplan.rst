@@ -315,7 +315,7 @@ without its driving cell and with parasitics extracted from the routing.
      - 3_stitch.odb, scan_chains.txt
      - slice-stitch
    * - clock tree
-     - cts.tcl
+     - cts.tcl with slice_clock.tcl
      - 4_cts.odb, 4_cts.rpt
      - slice-cts
    * - global route
@@ -366,45 +366,82 @@ leaf, as in the slice.
 Clock trees
 ~~~~~~~~~~~
 
-The tree builder puts the four slice clock pins and the top's clock gates
-on a macro tree, and the ungated registers on a tree of their own, which it
-balances against the macro tree using the slice views' clock tree delay
-(``min_clock_tree_path`` and ``max_clock_tree_path``, about 170 to 270 ps
-at SS). The three SRAMs are taken off before and hung on the register tree
-afterwards, as in the slice. The gated branches then arrive about 60 to
-100 ps before the ungated registers, because the builder balances the
-gates' own subtrees only against each other. ``ctrl_clk`` gets a tree of
-its own of about 85 ps, almost 400 ps ahead of the ``clk`` registers,
-although every path between the two clocks is timed as synchronous.
+Up to release 1.0.2 the top took the tree builder's result for ``clk``. It
+put the slices' clock pins and the clock gates on a macro tree balanced
+against the slices' insertion delay, hung up to 21 buffer stages under the
+ungated registers, and left the strip's registers over about 100 ps at
+SS, the west end latest, with 1,580 hold buffers in the final netlist.
+From release 1.1 the top's ``clk`` distribution is built by
+flow/strip_clock.tcl, which the clock tree stage runs in place of the tree
+builder at the top. The slice keeps the tree builder (flow/slice_clock.tcl).
 
-The clock tree stage therefore balances each branch after the tree is
-built. It groups the registers by the clock gate or clock port at the root
-of their branch and puts BUFx4 buffers, one at a time, ahead of each clock
-gate and at the ``ctrl_clk`` port, until the branch's mean latency at SS
-reaches that of the ungated ``clk`` registers. In the first pass of the top
-this took 3 or 4 buffers per gate and 16 on ``ctrl_clk``, and brought the
-spread of the ``clk`` registers from 140 to 84 ps at SS. The same step runs
-in the slice, where it adds a buffer ahead of a few of its eight gates.
+The distribution follows the strip's shape, 260 um of registers along x
+and 50 um across:
 
-Before the balancing, a leaf whose sinks see more than 45 ps of slew at SS
-on the placement's estimate is split: a copy of its buffer, fed from the
-same net and placed among the far half of the sinks, takes that half.
-Routing makes the slew worse than the estimate, and the sign-off limit is
-60 ps at TT.
+* Leaves. The registers are cut into 16 regions of equal width along the
+  strip. In each region the ungated registers, and separately the
+  registers of each clock gate, are split at the median of the longer
+  side until a group holds at most 20 registers within 24 um (width plus
+  height). An ungated group gets a buffer at its centre. A gated group gets
+  the clock gate itself or a copy of it (same enable and test enable), so
+  that no gate drives registers across the strip and a gate's enable is
+  checked against a clock edge as late as its registers' own. Each SRAM's
+  clock pin is a leaf of its own, behind a copy of its gate beside the pin.
+* Branches and taps. Each region's leaves are grouped by location into
+  branches of at most ten, each with a BUFx12f at its centre, and the
+  branches of a region hang on one tap at their centre.
+* Binary tree. The taps are joined by a binary tree over the 16 region
+  slots, each node at the midpoint of its two children, so that the
+  segments of one level are matched. A node above a single region keeps
+  its buffer, so that every register is the same number of stages from
+  the port.
+* Trunk. A BUFx12f at the ``clk`` pin drives the trunk to the root, with
+  a buffer at least every 60 um, and a separate feed to each slice's
+  clock pin on the same spacing.
 
-After the balancing, a leaf that drives registers alone and whose
-registers' mean latency is more than 8 ps after its clock's mean at SS is
-fed from the net one level further up, where that net comes from a tree
-buffer with at most five loads. The longer wire to the upper net can cost
-more than the skipped buffer saves, so each move is measured, a move that
-gains less than 2 ps is undone, and a round that widens the spread of its
-clock is undone whole. Leaves are never delayed, because a delay ahead of a
-shared driver moves every leaf below it. The stage reports the spread of
-each clock's registers and the mean latency of each port group's registers
-against its clock's mean, before and after, in build/LEVEL/4_cts.rpt. At the top the tree builder also gets a macro cluster for each
-slice, whose clock pins stand 86 um apart, and clock wires over 60 um get
-buffers, since the first pass left the far slices' clock pins behind an
-unbuffered wire of the macro tree along the strip.
+The stage then sizes the taps, branches and leaves, top down, among
+BUFx8 to BUFx16f for taps and branches and LVT and RVT BUFx2 to BUFx12f or
+ICGx1 to ICGx5 for leaves. For each size the timer measures the delay from
+the driver's input to the mean latency of its registers, and the size
+whose delay brings that mean nearest the registers' overall mean at SS is
+kept, among the sizes whose registers see at most 45 ps of slew on the
+placement's estimate. Three rounds are run. A leaf that is still early by
+more than 12 ps, which happens to gates with two or three registers, gets
+one BUFx4 ahead of it and the leaves are sized once more.
+
+The slices' registers follow from their pins' arrival and the slice's
+own insertion delay, about 200 ps at SS. The trunk to the root is delayed
+with BUFx4 stages until the top's registers are no earlier than the
+latest slice's registers would be with no delay on its feed. Each slice's
+feed then takes BUFx4 stages one at a time, and for each count the stage
+reads the worst hold at FF over the paths into and out of that slice (the
+slice's timing view gives its checks and its clock-to-output delays) and
+the worst setup at SS. It keeps the count with the best hold whose setup
+is at least 60 ps both ways. Because the feed and the top's tree scale
+differently from SS to FF, the choice is made on both corners at once
+rather than by matching means at SS. The hold buffers that remain on
+these paths are reported as a class of their own by checks/clock_tree.
+
+A gate's copies share its enable, so each region's copies take the
+enable through a BUFx4 of their own, which keeps the enable's edge near
+45 ps where one net to 23 copies gave 235 ps and 100 ps of setup time at
+the gates. The copies are clocked one stage ahead of their registers, and
+their enables come partly from ports with large budgets (``m_axis_tready``
+at 625 ps), so the stage repairs setup to 60 ps in the functional mode,
+with ``scan_en`` and ``test_mode`` held at 0 as sign-off holds them.
+
+``ctrl_clk`` has a small tree of its own under a tap beside its port. Its
+paths to and from ``clk`` are timed as synchronous, so its leaves are
+sized to the ``clk`` registers' mean and its tap is delayed with BUFx4
+stages until its registers reach that mean.
+
+After the distribution the chains are stitched again by clock leaf, as in
+the slice, and timing and hold are repaired. The stage reports the spread
+of each clock's registers, each port group's registers against their
+clock's mean and every slice feed's trial in build/parakeet_mlse/4_cts.rpt
+and its log. The spread of every ``clk`` register of the top, measured
+on sign-off's parasitics, is held to 50 ps at SS by checks/clock_tree,
+which also draws the arrivals on the strip.
 
 Power grid
 ----------

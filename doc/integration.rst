@@ -10,10 +10,11 @@ from the chip, and it is powered from bumps over its own area. The ports
 and the register map are specified in :doc:`interface`, and the outline in
 :doc:`floorplan`.
 
-Measured figures below are those of run G
-(runs/2026-12-25-release-1.0.2.rst), the ``make signoff`` of commit
-ec78387 that is release 1.0.2, unless a figure names another run. The
-hand-off folder is built from that run.
+Measured figures below are those of run H
+(runs/2026-12-25-release-1.1.rst), the ``make signoff`` of commit b119d45
+that is release 1.1, unless a figure names another run. The slice's
+databases in run H are those of release 1.0.2, so its figures are
+unchanged. The hand-off folder is built from run H.
 
 Clocks
 ------
@@ -57,7 +58,9 @@ against the insertion delay that the block's Liberty view gives on each
 clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``). Each view
 gives the early and the late arrival, with the 5% derate, at the register
 from which the port budgets count, which is the register nearest the mean
-arrival. The rising-edge figures of release 1.0.2 are below.
+arrival. Release 1.1 builds the top's ``clk`` distribution for the strip
+(:doc:`floorplan`, Clock trees), which shortens the insertion delay by
+35 to 46 ps at SS. The rising-edge figures are below.
 
 .. list-table::
    :header-rows: 1
@@ -66,20 +69,29 @@ arrival. The rising-edge figures of release 1.0.2 are below.
      - SS
      - TT
      - FF
-   * - ``clk``, early to late
+   * - ``clk``, release 1.1
+     - 323.0 to 373.7 ps
+     - 242.1 to 277.7 ps
+     - 195.7 to 223.5 ps
+   * - ``ctrl_clk``, release 1.1
+     - 330.2 to 373.9 ps
+     - 244.2 to 275.8 ps
+     - 193.2 to 217.6 ps
+   * - ``clk``, release 1.0.2
      - 357.5 to 418.7 ps
      - 272.8 to 315.4 ps
      - 223.4 to 259.7 ps
-   * - ``ctrl_clk``, early to late
+   * - ``ctrl_clk``, release 1.0.2
      - 370.6 to 420.0 ps
      - 275.7 to 311.5 ps
      - 219.0 to 246.8 ps
 
 The mean clock arrival at the block's registers, against which the port
-budgets count, is 410.9 ps after the ``clk`` pin at SS, 308.1 ps at TT and
-251.2 ps at FF, and 413.8, 304.5 and 240.1 ps after the ``ctrl_clk`` pin
+budgets count, is 357.8 ps after the ``clk`` pin at SS, 266.1 ps at TT and
+213.9 ps at FF, and 361.6, 266.2 and 209.7 ps after the ``ctrl_clk`` pin
 (the top's sign-off, which adds the SDC's driver of the clock ports). The
-block's own ``clk`` registers spread over 100.1 ps at SS.
+top's own ``clk`` registers spread over 25.3 ps at SS, against 102.8 ps in
+release 1.0.2.
 
 Resets
 ------
@@ -257,56 +269,57 @@ placed on the view, counted from its clock insertion (``make model-ports``,
 build/model_ports/REPORT), and the flat figures are the worst slack of the
 same group's paths (checks/flat_timing). The functional groups are timed
 in ``func`` and the scan ports in ``scan_shift``, setup at SS and hold at
-FF, with the port of each worst path. Every figure is from run G.
+FF, with the port of each worst path. Every figure is from run H.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - port group, run G
+   * - port group, run H
      - setup SS, view
      - setup SS, flat
      - hold FF, view
      - hold FF, flat
    * - samples, ``s_axis_tdata`` in
-     - +399.9
-     - +398.3
-     - +5.1
-     - +4.9
+     - +464.7
+     - +462.7
+     - +10.5
+     - +9.7
    * - handshakes, ``s_axis_tvalid`` and ``m_axis_tready`` in,
        ``s_axis_tready`` and ``m_axis_tvalid`` out
-     - +80.7
-     - +76.6
-     - +13.6
-     - +13.4
-   * - decisions, ``m_axis_tdata`` out
-     - +323.7
-     - +324.7
-     - +48.7
-     - +47.7
-   * - AXI4-Lite, ``s_axil_*``
-     - +796.4
-     - +795.3
-     - +10.7
-     - +10.2
-   * - scan, ``scan_in`` and ``scan_out`` in ``scan_shift``
-     - +7419.2
-     - +7415.1
+     - +77.8
+     - +75.8
      - +16.9
-     - +16.8
+     - +16.1
+   * - decisions, ``m_axis_tdata`` out
+     - +338.7
+     - +338.3
+     - +70.7
+     - +71.3
+   * - AXI4-Lite, ``s_axil_*``
+     - +804.0
+     - +802.0
+     - +13.7
+     - +12.9
+   * - scan, ``scan_in`` and ``scan_out`` in ``scan_shift``
+     - +7440.3
+     - +7440.1
+     - +16.7
+     - +15.8
 
 Figures are in ps. The view and the flat run find the same worst port in
-every group: ``s_axis_tdata[49]`` (setup) and ``s_axis_tdata[23]`` (hold)
-for the samples, ``m_axis_tready`` and ``s_axis_tvalid`` for the
-handshakes, ``m_axis_tdata[2]`` and ``m_axis_tdata[14]`` for the
-decisions, ``s_axil_awvalid`` and ``s_axil_rready`` for AXI4-Lite, and
-``scan_in[3]`` and ``scan_in[19]`` for the scan ports. At FF the views
-agree with flat timing within 1.3 ps in every group, setup and hold, and
-at TT within 2.4 ps. At SS the differences reach 4.5 ps, and all but the
-decisions' setup (1.0 ps worse in the view) lie on the optimistic side:
-the scan inputs' hold (``scan_in[16]``, +32.7 against +28.2 ps), the
-handshakes' setup and hold (4.1 and 3.9 ps) and the samples' hold
-(3.9 ps). These remaining differences were not traced.
+every group: ``s_axis_tdata[9]`` (setup) and ``s_axis_tdata[18]`` (hold)
+for the samples, ``m_axis_tready`` for the handshakes, ``m_axis_tdata[29]``
+(setup) for the decisions, ``s_axil_awvalid`` for AXI4-Lite, and
+``scan_out[2]`` and ``scan_in[21]`` for the scan ports. Only the
+decisions' hold ends at another port, ``m_axis_tdata[18]`` in the view and
+``m_axis_tdata[17]`` flat. At FF the views agree with flat timing within
+0.9 ps in every group, setup and hold, and at TT within 1.4 ps. At SS the
+differences reach 2.9 ps, in the scan inputs' hold (``scan_in[18]``,
++35.5 against +32.6 ps), and at most 2.3 ps in the functional groups.
+Every difference lies on the optimistic side except the decisions' hold,
+which the view gives 0.6 ps worse at every corner. These remaining
+differences were not traced.
 
 The views of earlier releases differed more. Release 1.0 (commit fcc37be,
 run D) read the SDC, which picks the budget's reference register, before
@@ -322,15 +335,31 @@ at the edge of the slice's budget driver, while the block's net gives
 ``u_slice0``'s ``scan_in[1]`` a 51 ps edge. Written from run F's
 databases, the present script's views agree with flat timing within
 3.4 ps in every group at SS, TT and FF (runs/2026-12-25-release-1.0.2.rst).
+Release 1.0.2 (run G) agreed within 1.3 ps at FF, 2.4 ps at TT and 4.5 ps
+at SS.
 
-The hold constraints at the input pins are large (180 to 210 ps at FF on
+The hold constraints at the input pins are large (138 to 178 ps at FF on
 ``s_axis_tdata``) because the port registers are clocked well after the
 clock pin. The chip must hold each input that long after the clock edge at
 the block's pin, which the budget's minimum delay of 0 from the registers'
-mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.7 ns
+mean arrival expresses. ``scan_en`` has a setup constraint of up to 2.6 ns
 at SS, because it reaches every scan flop and clock gate, so it must be
 static in functional operation and settle within the tester's period in
 scan test.
+
+Hold at FF is the smallest margin that the block leaves at its ports. With
+the minimum delay of 0 and the 8 ps hold uncertainty counted, the views
+give at least +10.5 ps at every port (``s_axis_tdata[18]``), and flat
+timing gives +9.7 ps at the same port. That path is also the top's worst
+hold path in sign-off, at the same figure. An input can therefore change
+up to 9.7 ps earlier at FF than the budget allows before it breaks hold,
+and every other port group has at least 12.9 ps. A chip that times the
+block through its views must take 1 ps off their hold slack at FF,
+because the views read up to 0.9 ps more hold than flat timing there. The
+ECO repairs hold to 11 ps on the flow's timer, which agrees with sign-off
+within 0.6 ps at the worst hold endpoints of both levels
+(runs/2026-12-25-release-1.1.rst), and its one round left this port at
++9.4 ps on that timer.
 
 Pin order
 ---------
@@ -378,7 +407,7 @@ of the edge, so every other group keeps its order.
 
 The routed pin positions are in ``pin_order.tsv`` of the hand-off, written
 from the routed database and compared there with flow/parakeet_mlse.pins.
-In run G the groups span the south edge as follows, measured from the
+In run H the groups span the south edge as follows, measured from the
 block's west edge to the pins' centres, all on M5.
 
 .. list-table::
@@ -481,16 +510,17 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run G the
-block draws 72.96 mW at TT on that workload, about 104 mA on each rail at
-0.7 V and 130 mA at 1.25 times, of which 14.28 mW in each slice. The SRAM figures are estimates, so
-this figure is an estimate too.
+eleven macros) to the power that their Liberty views give. In run H the
+block draws 71.37 mW at TT on that workload, about 102 mA on each rail at
+0.7 V and 127 mA at 1.25 times, of which 14.28 mW in each slice. The top's
+clock tree takes 1.86 mW of it, against 3.40 mW in release 1.0.2. The SRAM
+figures are estimates, so the total is an estimate too.
 
 Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run G's figures.
+run H's figures.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +529,7 @@ run G's figures.
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run G, worst rail at peak power
+     - run H, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -507,17 +537,17 @@ run G's figures.
    * - top grid, from the bumps to the slice pins and the strip's cells
      - 1.9% (13.3 mV)
      - 2.375% (16.6 mV)
-     - 1.40% (9.79 mV, VSS)
+     - 1.24% (8.71 mV, VDD)
    * - total at the worst slice instance
      - 2.4% (16.8 mV)
      - 3.0% (21 mV)
-     - 1.66% (11.6 mV, ``u_slice3``, VDD), 2.07% at 1.25 times
+     - 1.65% (11.6 mV, ``u_slice3``, VDD), 2.07% at 1.25 times
 
 Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run G stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
+instance of run H stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
 which is what the block leaves to the chip's grid if the chip's share is
 counted against the same 3%. The IR maps per rail, for the top and for
 each slice instance, and the per-instance table come with the hand-off.
@@ -525,7 +555,7 @@ each slice instance, and the per-instance table come with the hand-off.
 .. list-table::
    :header-rows: 1
 
-   * - rail, run G, at 1.25 times peak power
+   * - rail, run H, at 1.25 times peak power
      - ``u_slice0``
      - ``u_slice1``
      - ``u_slice2``
@@ -533,16 +563,16 @@ each slice instance, and the per-instance table come with the hand-off.
      - strip
    * - VDD, top grid plus slice grid
      - 2.05%
-     - 1.97%
-     - 2.01%
+     - 1.96%
+     - 2.00%
      - 2.07%
-     - 1.63%
+     - 1.53%
    * - VSS, top grid plus slice grid
      - 1.87%
      - 1.74%
-     - 1.59%
+     - 1.58%
      - 1.85%
-     - 1.75%
+     - 1.50%
 
 Scan
 ----
@@ -587,7 +617,7 @@ scan-chain file of each level.
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
 specifies, so the scan outputs are constant in functional operation. The
 four-state reset check shows every scan output known after reset on the
-final netlists of run G, and the scan flush shifts every chain of both
+final netlists of run H, and the scan flush shifts every chain of both
 netlists.
 
 Memory BIST
@@ -607,7 +637,7 @@ BIST ends the datapath restarts as after a core reset, so the sample stream
 begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values, and the fail bits stay until the next
 start or core reset. Software should poll ``DONE`` and then check that the
-fail bits are zero. In run G BIST passed in the gate-level simulation of
+fail bits are zero. In run H BIST passed in the gate-level simulation of
 both levels' final netlists.
 
 Hand-off files
@@ -731,8 +761,9 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-Release 1.0.2 was handed off from run G: on the checkout of commit ec78387
+Release 1.1 was handed off from run H: on the checkout of commit b119d45
 after its ``make signoff``, every step of ``make handoff`` passed, and the
 manifest names that commit with runs/signoff.csv changed, which is the
-run's own record. Releases 1.0 (commit fcc37be, run D) and 1.0.1 (commit
-0aa7aa0, run F) were handed off the same way with the earlier views.
+run's own record. Releases 1.0 (commit fcc37be, run D), 1.0.1 (commit
+0aa7aa0, run F) and 1.0.2 (commit ec78387, run G) were handed off the same
+way with the earlier views.

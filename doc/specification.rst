@@ -361,10 +361,10 @@ comes nearest the estimate and nothing is added to or removed from the
 design to approach it. That is about 29,200 placed cells in each slice and
 about 29,600 in the top (146,327 in all in run A of
 runs/2026-12-24-signoff.rst, with 29,193 per slice and 29,555 in the top).
-The top's placed count included about 6,400 hold buffers. In the release
-run (run G of runs/2026-12-25-release-1.0.2.rst) the top keeps 1,580 of
-them, and the block holds 139,857 placed cells: 28,855 in each slice and
-24,437 in the top, taps, tree and repair buffers included.
+The top's placed count included about 6,400 hold buffers. In release 1.1
+(run H of runs/2026-12-25-release-1.1.rst) the top keeps 538 of them, and
+the block holds 138,361 placed cells: 28,855 in each slice and 22,941 in
+the top, taps, tree and repair buffers included.
 
 Cells by unit
 ~~~~~~~~~~~~~

@@ -159,3 +159,23 @@ not give yet.
      - 0
      - 0
      - top 3,407.4, slice 3,929.4
+   * - 2026-12-25-release-1.1.rst, trial of the strip's tree on run G's placement
+     - 362115c with a first, uncommitted version of flow/strip_clock.tcl
+     - ``parakeet_mlse``
+     - routed, ECO, final; sign-off ``equiv``, timing and ``clocks`` only
+     - top +24.0
+     - 0
+     - top +10.3
+     - 0
+     - not run
+     - --
+   * - 2026-12-25-release-1.1.rst, run H (release 1.1)
+     - c0eccee, then b119d45 (see the record)
+     - both, ``make signoff`` in a fresh clone
+     - SIGNOFF PASS at both levels, every own check passes
+     - top +75.8, slice +234.0
+     - 0
+     - top +9.7, slice +7.0
+     - 0
+     - 0
+     - top 3,261.7, slice 3,929.4

@@ -15,16 +15,16 @@ mlse_slice,timed_endpoints,12304
 mlse_slice,wire_length_um,126276
 parakeet_mlse,bench_cycles,4674
 parakeet_mlse,bench_symbols_per_cycle,3.5
-parakeet_mlse,cell_area_um2,3407.45
+parakeet_mlse,cell_area_um2,3261.72
 parakeet_mlse,core_area_um2,57335.8
 parakeet_mlse,die_area_um2,58457.4
-parakeet_mlse,excepted_endpoints,7342
+parakeet_mlse,excepted_endpoints,7554
 parakeet_mlse,exceptions,10
-parakeet_mlse,hold_slack_ns,0.000644
+parakeet_mlse,hold_slack_ns,0.009685
 parakeet_mlse,max_delays_ns,13.75
 parakeet_mlse,period_ns,1.25
-parakeet_mlse,power_mw,72.9621
-parakeet_mlse,setup_slack_ns,0.073225
+parakeet_mlse,power_mw,71.3749
+parakeet_mlse,setup_slack_ns,0.07578
 parakeet_mlse,synth_cells,24748
-parakeet_mlse,timed_endpoints,15702
-parakeet_mlse,wire_length_um,150951
+parakeet_mlse,timed_endpoints,15914
+parakeet_mlse,wire_length_um,143866
