@@ -188,7 +188,12 @@ that changed. Release 1.1 is commit b119d45.
    SIGNOFF PASS mlse_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS parakeet_mlse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS mlse_slice: 28 passed (--release)
-   RELEASE_TOP_PLACEHOLDER
+   SIGNOFF PASS parakeet_mlse: 30 passed (--release)
+
+Both ``--release`` runs were made on the same checkout after the level's
+sign-off passed, and ``make handoff`` then passed its 7 steps; its
+manifest names b119d45 with runs/signoff.csv changed, the file that run H
+recorded and that is committed from it.
 
 The top's ECO took hold at FF from +2.1 to +9.4 ps on the flow's
 extraction with 43 hold buffers, in one round. The router left two short
