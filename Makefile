@@ -223,7 +223,7 @@ check-layout: top-final
 signoff:
 	bash checks/signoff.sh
 
-# the check must fail on a pin order with two pins swapped
+# the check must fail on a pin order with two pins swapped, and on a slice without ten of its spare sets
 check-floorplan-bad: slice-place
 	@if LEVEL=$(SLICE) PINS=tests/floorplan/swapped.pins $(OPENROAD) flow/check_floorplan.tcl \
 		> build/$(SLICE)/logs/check_floorplan_bad.log 2>&1; then \
@@ -231,6 +231,12 @@ check-floorplan-bad: slice-place
 	fi
 	@grep -F -f tests/floorplan/swapped.expected build/$(SLICE)/logs/check_floorplan_bad.log \
 		|| { echo "check_floorplan failed, but not with the expected message"; exit 1; }
+	@if LEVEL=$(SLICE) SPARE_DROP='s0*' $(OPENROAD) flow/check_floorplan.tcl \
+		> build/$(SLICE)/logs/check_floorplan_spares_bad.log 2>&1; then \
+	    echo "check_floorplan passed a slice without its first ten spare sets"; exit 1; \
+	fi
+	@grep -E "^FAIL spare-reach: .* lies [0-9.]+ um" build/$(SLICE)/logs/check_floorplan_spares_bad.log \
+		|| { echo "check_floorplan failed, but not on spare reach"; exit 1; }
 
 # every CI check: model, unit tests, the sign-off tool's bench and mutants, the flow and the floorplan check
 test:

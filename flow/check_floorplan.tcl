@@ -253,6 +253,103 @@ if {$stage ne "final"} {
     puts "note scan chains are stitched after placement, so chains are checked on the final database only"
 }
 
+# spare reach: every register within reach of a complete set, measured to the set's farthest cell.
+# SPARE_DROP leaves out the sets that it matches, for the check's own test.
+set drop [expr {[info exists ::env(SPARE_DROP)] ? $::env(SPARE_DROP) : ""}]
+set spare_sets {}
+set spare_registers 0
+set registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set place [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[regexp {^spare_(s\d+)_(.+)$} $name -> set_name suffix]} {
+        if {$drop eq "" || ![string match $drop $set_name]} {
+            regsub {_\d+$} $suffix {} kind
+            dict lappend spare_sets $set_name [list $kind {*}$place]
+        }
+        if {[string match dff* $suffix]} {
+            incr spare_registers
+        }
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend registers [list $name {*}$place]
+    }
+}
+# spares as they were inserted: gate inputs on their set's ties, outputs unloaded, flop data tied and the
+# clock free-running from the domain's port
+set altered {}
+set spare_cells 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(s\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> set_name kind]} {
+        continue
+    }
+    incr spare_cells
+    set ties [list spare_${set_name}_high spare_${set_name}_low]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        if {[$iterm getSigType] in {POWER GROUND} || $pin in {SE SI QN}} {
+            continue
+        }
+        if {$kind in {dff dffc} && $pin eq "CLK"} {
+            set ok [expr {$net ne "NULL" && [clock_root $net] eq [expr {$kind eq "dff" ? "clk" : "ctrl_clk"}]}]
+        } elseif {[$iterm isOutputSignal]} {
+            set ok [expr {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+        } else {
+            set ok [expr {$net_name in $ties}]
+        }
+        if {!$ok} {
+            lappend altered "[$inst getName]/$pin on [expr {$net_name eq "" ? "no net" : $net_name}]"
+        }
+    }
+}
+verdict spare-cells [expr {$spare_cells > 0 && [llength $altered] == 0}] [expr {[llength $altered] ?
+    "[llength $altered] spare pins moved: [lrange $altered 0 4]" : "$spare_cells spare cells as inserted"}]
+
+set needed [dict create tiehi 1 tielo 1 delay 1 dff 1]
+foreach {kind count master inputs output tie} $spare_gates {
+    dict set needed $kind $count
+}
+set complete {}
+dict for {set_name cells} $spare_sets {
+    set have {}
+    foreach cell $cells {
+        dict incr have [lindex $cell 0]
+    }
+    set missing {}
+    dict for {kind count} $needed {
+        if {![dict exists $have $kind] || [dict get $have $kind] < $count} {
+            lappend missing $kind
+        }
+    }
+    if {[llength $missing]} {
+        verdict spare-set-$set_name 0 "set $set_name lacks [join $missing {, }]"
+    } else {
+        lappend complete $cells
+    }
+}
+set worst 0.0
+set worst_register none
+foreach register $registers {
+    lassign $register name x y
+    set best 1e9
+    foreach cells $complete {
+        set far 0.0
+        foreach cell $cells {
+            set far [expr {max($far, abs([lindex $cell 1] - $x) + abs([lindex $cell 2] - $y))}]
+        }
+        set best [expr {min($best, $far)}]
+    }
+    if {$best > $worst} {
+        set worst $best
+        set worst_register $name
+    }
+}
+verdict spare-reach [expr {[llength $complete] > 0 && $worst <= $spare_reach}] [format \
+    "%d complete sets, %d spare flops; the farthest register, %s, lies %.1f um from every cell of its nearest set, at most %.1f um" \
+    [llength $complete] $spare_registers $worst_register $worst $spare_reach]
+
 if {$stage eq "final"} {
     # SLVT share among the cells that do logic, without taps, fill and macros
     set cells 0

@@ -165,9 +165,10 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
 
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     for {set attempt 1} {1} {incr attempt} {
+        set iterations [expr {$attempt == 1 ? $eco_route_iterations : $eco_route_last_iterations}]
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -droute_end_iter $eco_route_iterations -output_drc $build/reports/5_3_eco_drc.rpt \
+            detailed_route -droute_end_iter $iterations -output_drc $build/reports/5_3_eco_drc.rpt \
                 -drc_report_iter_step 5 -save_guide_updates -verbose 1
         } message]
         set route_log [utl::teeStringEnd]
@@ -182,7 +183,7 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
                     }
                 }
             }
-            if {$attempt == 4 || [llength $blocked] == 0} {
+            if {$attempt == $eco_route_attempts || [llength $blocked] == 0} {
                 error "eco routing failed: $message"
             }
             puts "eco: router stopped on [llength $blocked] kept nets, wires of [route_again $blocked] taken up"
@@ -190,10 +191,12 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
         }
         set report_lines [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"]
         set violations [llength [lsearch -all $report_lines "violation type:*"]]
-        if {$violations == 0 || $attempt == 4 || [info exists previous] && $violations >= $previous} {
+        if {$violations == 0} {
             break
         }
-        set previous $violations
+        if {$attempt == $eco_route_attempts} {
+            error "eco routing left $violations router violations after $attempt rounds"
+        }
         set crowded {}
         foreach line [lsearch -all -inline $report_lines "*srcs:*"] {
             foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -201,14 +204,8 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
             }
         }
         set taken [route_again $crowded]
-        if {$taken == 0} {
-            break
-        }
-        puts "eco: $violations violations left beside kept nets, wires of $taken of them taken up"
+        puts "eco: $violations violations left, wires of $taken kept nets beside them taken up, routed again"
     }
-    # The router holds the tree's nets to their non-default rule (double spacing), which sign-off does not:
-    # in the first trial 59 such markers beside kept clock wires stayed through a second round, and
-    # sign-off's routing check found no violation.
     puts "router violations after the eco: $violations"
     write_db $eco_db
     set repaired 1

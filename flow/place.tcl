@@ -10,6 +10,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $global_place_db
 
+# spare sets for metal-only changes, legalized with the rest below
+source flow/spares.tcl
+
 # the top's ports meet logic right behind the pins, so each gets a buffer there. The slice's ports go
 # straight to its port registers.
 if {$level eq "parakeet_mlse"} {

@@ -151,10 +151,55 @@ set bump_pad 16.0
 set place_density 0.62
 set slvt_share_max 0.25
 
+# spare sets, on a staggered grid: rows a pitch apart, sets two pitches apart in a row and shifted by one
+# pitch from row to row. That puts every point within one pitch (Manhattan) of a set's centre, and the
+# rest of the 25 um reach covers the set's own width and its legalization.
+set spare_reach 25.0
+set spare_pitch 19.0
+set spare_centre_reach 21.0
+set spare_row_width 4.5
+set spare_gates {
+    inv   2 INVx1_ASAP7_75t_R   {A}        Y tie_low
+    nand2 2 NAND2x1_ASAP7_75t_R {A B}      Y tie_high
+    nor2  2 NOR2x1_ASAP7_75t_R  {A B}      Y tie_low
+    and2  1 AND2x2_ASAP7_75t_R  {A B}      Y tie_high
+    or2   1 OR2x2_ASAP7_75t_R   {A B}      Y tie_low
+    aoi21 1 AOI21x1_ASAP7_75t_R {A1 A2 B}  Y tie_high
+    oai21 1 OAI21x1_ASAP7_75t_R {A1 A2 B}  Y tie_low
+    xor2  1 XOR2x2_ASAP7_75t_L  {A B}      Y tie_low
+    xnor2 1 XNOR2x2_ASAP7_75t_L {A B}      Y tie_low
+}
+set spare_delay_cell BUFx2_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_L
+
+# Delay cells a set, by region. Release 1.1 (run H) placed its hold buffers mostly at the slice's port
+# registers along the south edge (192 of 423) and beside the survivor SRAMs in the north-east (138), and
+# at the top beside the decision and sample SRAMs (200 of 538 between x 150 and 190 um) and at the
+# register file and BIST (167 between x 230 and 280 um). Sets there carry twice the rest's. Sets within
+# reach of a clk register that a ctrl_clk register feeds carry eight, for a new control field across the
+# 38 ps hold uncertainty between the clocks.
+set spare_delays 3
+set spare_crossing_delays 8
+switch $level {
+    mlse_slice {
+        set spare_delay_regions {
+            {0 0 76 22 6}
+            {40 80 76 117 6}
+        }
+    }
+    parakeet_mlse {
+        set spare_delay_regions {
+            {150 0 190 60 6}
+            {230 0 280 60 6}
+        }
+    }
+}
+
 # scan chains, each given above as its port index and the clock of its flops. The longest slice chain holds
-# 757 flops and sets the shift time, so the layout check holds every chain to that.
+# 761 flops with the slice's 17 spare flops and sets the shift time, so the layout check holds every chain
+# to that.
 set scan_strip_width 3.0
-set scan_chain_max 757
+set scan_chain_max 761
 
 # clock tree
 set late_threads 6
@@ -203,6 +248,10 @@ set route_iterations 64
 # the first routing converged in four iterations; an ECO round that has not is helped by rerouting the
 # kept nets beside its violations, not by more iterations
 set eco_route_iterations 5
+# Release 1.1's top kept two short markers after five iterations, which sign-off's routing check did not
+# report; twenty more iterations on the crowded nets cleared them. The stage now stops only at none.
+set eco_route_last_iterations 20
+set eco_route_attempts 6
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # checkpoints
