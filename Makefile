@@ -359,3 +359,39 @@ model-ports:
 	done; done
 	@cat $(foreach mode,func scan_shift,$(foreach corner,SS TT FF,build/model_ports/$(corner)_$(mode).rpt)) > build/model_ports/REPORT
 	@echo "model-ports: build/model_ports/REPORT"
+
+# a metal-only change, eco/NAME, on the released databases that make signoff left in build/: the patch
+# applied to a copy in build/change/NAME, resynthesized, mapped onto the spares and routed; then the
+# sign-off of each changed level with the change's own configuration
+.PHONY: change change-signoff
+CHANGE ?=
+CHANGE_CHECKS ?= frozen,equiv,rtl,routing,drc,lvs,timing,bench
+
+change:
+	bash flow/change/change.sh $(CHANGE)
+
+change-signoff:
+	@cd build/change/$(CHANGE)/copy && for config in eco/$(CHANGE)/*.toml; do \
+	    level=$$(basename $$config .toml); \
+	    signoff run $$config --only $(CHANGE_CHECKS) -j 4 --out build/signoff_change/$$level \
+	        | tee build/signoff_change_$$level.txt; \
+	    grep -qE "^SIGNOFF (PASS|PARTIAL)" build/signoff_change_$$level.txt || exit 1; \
+	done
+
+# the spares' leakage and total power at TT, from the per-instance report of each level's sign-off run
+.PHONY: spare-power
+spare-power:
+	@for level in $(SLICE) $(TOP); do \
+	    file=build/signoff/$$level/power/instances.tsv; \
+	    [ -s $$file ] || { echo "spare-power: no $$file"; exit 1; }; \
+	    awk -F'\t' -v level=$$level ' \
+	        NR == 1 { bad = ($$1 != "instance" || $$5 != "leakage_w" || $$6 != "total_w"); next } \
+	        NF != 6 { bad = 1 } \
+	        { leakage += $$5; total += $$6 } \
+	        $$1 ~ /^spare_/ { count++; spare_leakage += $$5; spare_total += $$6 } \
+	        END { \
+	            if (bad || count == 0) { print "spare-power: " level ": no spare cells or an unread line"; exit 1 } \
+	            printf "%-14s %4d spare cells: leakage %.3f of %.3f uW (%.2f%%), total %.3f uW of %.3f mW\n", \
+	                level, count, spare_leakage * 1e6, leakage * 1e6, 100 * spare_leakage / leakage, \
+	                spare_total * 1e6, total * 1e3 }' $$file || exit 1; \
+	done

@@ -293,7 +293,11 @@ has: the first version of the stage, which kept the other wires, got about
 the nets that keep their wires are therefore set aside before routing. A
 kept net whose pin the router can no longer reach stops it with DRT-1231;
 that net's wires are then taken up, its guides put back, and the routing
-run again. Fill cells
+run again. Where the router still reports violations after its five
+iterations, the kept nets beside them are taken up too and the routing is
+run again with twenty iterations, up to six times. The stage fails unless
+the router ends with none, so that no final database carries a router
+marker. Fill cells
 (FILLERxp5 and FILLER, without decap) go in after detailed routing. The
 GDS is streamed by KLayout from the final DEF with the kit's layer map,
 and the standard cells stay instances of the kit's cell layouts. The SRAM
@@ -514,6 +518,117 @@ The slice's power grid stage writes the crossing points per rail, in slice
 coordinates, to build/mlse_slice/ir_sources.toml as ``power.sources`` for
 the slice's sign-off.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.2, so that a fault found
+after tapeout can be fixed in the metal and via layers alone. Spares are
+grouped in sets. A set holds the cells that a small fix uses, chosen from
+release 1.1's final netlists, with a tie-low and a tie-high cell of its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - a set
+     - use in a fix
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - 2
+     - inversion, and the output stage of AND-OR and OR-AND forms
+   * - ``nand2``, ``nor2``
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 2 each
+     - any two-level logic
+   * - ``and2``, ``or2``
+     - AND2x2_ASAP7_75t_R, OR2x2_ASAP7_75t_R
+     - 1 each
+     - enables and qualifiers without an inverter
+   * - ``aoi21``, ``oai21``
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 1 each
+     - a select or a gated set or clear in one cell
+   * - ``xor2``, ``xnor2``
+     - XOR2x2_ASAP7_75t_L, XNOR2x2_ASAP7_75t_L
+     - 1 each
+     - compares, parity and toggles
+   * - ``delay``
+     - BUFx2_ASAP7_75t_R
+     - 3, 6 or 8
+     - hold delay, as the flow's hold repair uses, or a buffer
+   * - ``dff``
+     - SDFHx1_ASAP7_75t_L
+     - 1
+     - a new ``clk`` register
+   * - ``dffc``
+     - SDFHx1_ASAP7_75t_L
+     - 1 in sets near ``ctrl_clk`` registers
+     - a new ``ctrl_clk`` register
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 1 each
+     - the set's own constants
+
+The final netlists of release 1.1 are mostly flops, AO21, OA211, XNOR2,
+AND2, inverters, buffers and NAND2 (slice), and flops, OA211, NAND2,
+inverters and buffers (top). Their complex cells come from the synthesis's
+delay mapping. A fix of a few gates maps onto NAND2, NOR2, AOI21 and OAI21
+with inverters at about one and a half times the cell count, so a set
+carries those, and no AO or OA cell of three or more inputs. The logic
+cells are RVT, as most of the logic around them. The XOR2 and XNOR2 are
+LVT, because the flow's two-corner session drops the fast-corner arcs of
+the RVT ones and would read a new path through them up to 5.8 ps
+optimistic at FF. The flop is the scan flop of every register, and the
+delay cell is the flow's hold buffer.
+
+Every spare instance is named ``spare_<set>_<cell>_<n>``, with
+``spare_<set>_tiehi`` and ``spare_<set>_tielo`` for the ties. Gate and
+delay-cell inputs are tied to the set's ties and their outputs left open,
+and these cells carry the do-not-touch flag, so that repair, the tree
+builder and the ECO leave them as they stand. A spare flop is clocked from
+its domain's free-running clock, with its data input tied low and scan
+enable on ``scan_en``. The tree builds its clock like any register's, the
+scan stage stitches it into a chain of its domain, and it counts in the
+clock spread, the chain lengths and the scan flush. A change that uses it
+rewires only its data input and output, so the fix stays scanned.
+
+Placement
+~~~~~~~~~
+
+flow/spares.tcl places the sets after global placement, before repair and
+legalization. The sets lie on a staggered grid: rows 19 um apart, sets 38
+um apart in a row, and each row shifted by 19 um. Every point is then
+within 19 um (Manhattan) of a set's centre. The grid extends one pitch
+beyond the level's registers, and a point is kept only where it is the
+nearest of some register. Points on a macro or its halo move to the
+macro's nearest edge, and a further set goes to any register that is
+still more than 21 um from a centre. The rest of the 25 um reach covers
+the set's own width (a set is laid out 4.5 um wide in up to six rows) and
+its legalization.
+
+The number of delay cells in a set follows release 1.1's hold buffers by
+region. In the slice 192 of its 423 hold buffers sat at the port registers
+along the south edge and 138 beside the survivor SRAMs in the north-east,
+and at the top 200 of 538 beside the sample and decision SRAMs (x from 150
+to 190 um) and 167 at the register file and BIST (x from 230 to 280 um).
+Sets in those regions carry six delay cells and the others three. A new
+control field that crosses from the register file into the core starts
+about 10 to 15 ps short of hold at FF, because of the 38 ps of hold
+uncertainty between ``clk`` and ``ctrl_clk``, and needs one or two delay
+cells a bit. Every set within reach of a ``clk`` register that a
+``ctrl_clk`` register feeds therefore carries eight (127 such registers at
+the top). A set within reach of a ``ctrl_clk`` register also carries a
+``ctrl_clk`` flop.
+
+The layout check (flow/check_floorplan.tcl, on the placed and the routed
+levels) measures, for every register, the Manhattan distance from its
+centre to the farthest cell of its nearest complete set, and fails above
+25 um. It also fails if a spare pin has left its tie or its clock, and it
+reports the spares' count and area. ``make check-floorplan-bad`` shows it
+failing on a slice without ten of its sets.
+
 Flow
 ----
 
@@ -546,7 +661,7 @@ content of its inputs or of the stage before it changes.
      - 2_3_scan.odb
      - slice-scan, top-scan
    * - placement
-     - place.tcl
+     - place.tcl, spares.tcl
      - 3_place.odb, 3_place.rpt
      - slice-place, top-place
    * - slice views

@@ -304,6 +304,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set spare_area 0.0
+set placed 0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    incr placed
+    set placed_area [expr {$placed_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    }
+}
+set spare_all [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] spare_*]]
+puts [format "note spares: %d cells, %.2f%% of %d placed cells (taps and fill aside), %.1f um2, %.2f%% of their area" \
+    $spare_all [expr {100.0 * $spare_all / max(1, $placed)}] $placed $spare_area \
+    [expr {100 * $spare_area / max(1e-9, $placed_area)}]]
 verdict spare-cells [expr {$spare_cells > 0 && [llength $altered] == 0}] [expr {[llength $altered] ?
     "[llength $altered] spare pins moved: [lrange $altered 0 4]" : "$spare_cells spare cells as inserted"}]
 

@@ -163,6 +163,20 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
         return [take_up $restored]
     }
 
+    # The tree builder gave its nets a non-default rule of double spacing, which sign-off does not check.
+    # Kept clock wires then broke that rule against the rails where a neighbour was routed again, and
+    # the router could not clear the markers (50 in the slice's first run with spares, at 33 GB in its
+    # stubborn-tile passes). The rule is taken off before routing, so that the router checks the
+    # technology's rules, as sign-off does.
+    set ndr_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    puts "eco: non-default rule taken off $ndr_nets clock nets"
+
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     for {set attempt 1} {1} {incr attempt} {
         set iterations [expr {$attempt == 1 ? $eco_route_iterations : $eco_route_last_iterations}]

@@ -1,5 +1,6 @@
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -26,17 +27,41 @@ view = lay.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
 
-# cells by their gates, the SRAMs by their M4, the M5 and M6 straps, and
-# the outlines of hardened slices
-colours = {7: 0xa0a0a0, 40: 0x30a030, 50: 0x3060d0, 60: 0xd04040}
+# a frame round each spare set, from the placements in the DEF
+layout = view.cellview(0).layout()
+units = 1000.0
+sets = {}
+with open(def_path) as def_file:
+    for line in def_file:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = re.match(r"\s*- spare_(s\d+)_\S+ \S+ .*PLACED \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            x, y = int(match.group(2)) / units, int(match.group(3)) / units
+            box = sets.setdefault(match.group(1), [x, y, x, y])
+            sets[match.group(1)] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+spare_layer = layout.layer(236, 0)
+top = layout.top_cell()
+for x0, y0, x1, y1 in sets.values():
+    top.shapes(spare_layer).insert(db.DBox(x0 - 1.5, y0 - 1.5, x1 + 2.5, y1 + 2.0))
+view.add_missing_layers()
+
+# cells by their gates, the SRAMs by their M4, the M5 and M6 straps, the
+# outlines of hardened slices and the spare sets
+colours = {7: 0xa0a0a0, 40: 0x30a030, 50: 0x3060d0, 60: 0xd04040, 236: 0xe000e0}
 if extra_lefs:
-    colours = {7: 0xa0a0a0, 40: 0x30a030, 235: 0x202020}
+    colours = {7: 0xa0a0a0, 40: 0x30a030, 235: 0x202020, 236: 0xe000e0}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = properties.source_layer
     properties.visible = name in colours
-    if name == 235 and name in colours:
+    if name == 236:
+        properties.fill_color = colours[name]
+        properties.frame_color = colours[name]
+        properties.dither_pattern = 1
+        properties.width = 3
+    elif name == 235 and name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
         properties.transparent = True

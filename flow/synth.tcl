@@ -82,6 +82,12 @@ foreach lib $libraries {
     lappend liberty_args -liberty $lib
 }
 setundef -zero
+
+# the change stage compares designs on their netlists before technology mapping, which follow the RTL
+# closely, where the mapped ones differ wherever abc's mapping shifted
+if {[info exists ::env(GENERIC_OUT)]} {
+    write_verilog -noexpr -noattr -nohex -nodec $::env(GENERIC_OUT)
+}
 abc -script $abc_script {*}$liberty_args {*}$dont_use_args -D $clock_period -constr $out/abc.constr
 
 # netlist clean-up
