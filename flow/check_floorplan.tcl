@@ -386,6 +386,19 @@ if {$stage eq "final"} {
     verdict slvt [expr {$cells > 0 && $slvt <= $slvt_share_max * $cells}] [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" \
         $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}] [expr {100 * $slvt_share_max}]]
 
+    # router markers left by the routing and the ECO, from their reports; sign-off's routing check
+    # judges the rules
+    foreach {stage_name report} [list route $build/reports/5_2_route_drc.rpt eco $build/reports/5_3_eco_drc.rpt] {
+        if {![file exists $report]} {
+            puts "note router markers after $stage_name: no report (the stage did not route)"
+            continue
+        }
+        set file [open $report]
+        set markers [regexp -all -line {^violation type:} [read $file]]
+        close $file
+        puts "note router markers after $stage_name: $markers"
+    }
+
     # utilization of the routed level: cells and macros without fill over the core
     set used 0.0
     foreach inst [$block getInsts] {

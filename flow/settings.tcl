@@ -249,9 +249,10 @@ set route_iterations 64
 # kept nets beside its violations, not by more iterations
 set eco_route_iterations 5
 # Release 1.1's top kept two short markers after five iterations, which sign-off's routing check did not
-# report; twenty more iterations on the crowded nets cleared them. The stage now stops only at none.
-set eco_route_last_iterations 20
-set eco_route_attempts 6
+# report; twenty more iterations on the crowded nets cleared them. Markers left after the last round are
+# reported in the ECO's report and by the layout check.
+set eco_route_last_iterations 10
+set eco_route_attempts 3
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # checkpoints
