@@ -13,11 +13,11 @@ top=parakeet_mlse
 # A change in the slice's RTL is a change at both levels: the top keeps its released base and takes the
 # changed slice's views and GDS. CHANGE_LEVELS=mlse_slice stops after the slice.
 if grep -qE '^\+\+\+ b/rtl/(slice/|common/|mlse_config\.vh)' "$change/change.patch"; then
-    levels="$slice $top"
+    changed="$slice $top"
 else
-    levels=$top
+    changed=$top
 fi
-levels=${CHANGE_LEVELS:-$levels}
+levels=${CHANGE_LEVELS:-$changed}
 echo "change $name: levels $levels"
 
 # the released databases, as make signoff of the release commit left them
@@ -27,15 +27,18 @@ for level in $levels; do
     done
 done
 
-# a copy of the committed project with the change applied, and one without it
+# A copy of the committed project with the change applied, and one without it. A run of the top alone
+# after the slice (CHANGE_LEVELS=parakeet_mlse) goes on in the copy that the slice's run left.
 work=build/change/$name
-rm -rf "$work"
-mkdir -p "$work/copy" "$work/base"
-git archive HEAD | tar -x -C "$work/copy"
-git archive HEAD | tar -x -C "$work/base"
-patch -p1 --no-backup-if-mismatch -d "$work/copy" < "$change/change.patch"
 copy=$work/copy
 base=$work/base
+if [ -z "${CHANGE_LEVELS:-}" ] || [ ! -d "$copy" ]; then
+    rm -rf "$work"
+    mkdir -p "$copy" "$base"
+    git archive HEAD | tar -x -C "$copy"
+    git archive HEAD | tar -x -C "$base"
+    patch -p1 --no-backup-if-mismatch -d "$copy" < "$change/change.patch"
+fi
 
 for level in $slice $top; do
     mkdir -p "$copy/build/release/$level" "$copy/build/$level"
@@ -44,7 +47,7 @@ for level in $levels; do
     cp build/$level/{synth.v,6_final.odb,6_final.v,6_final.gds,6_final_SS.spef,6_final_FF.spef} \
         "$copy/build/release/$level/"
 done
-if [ "$levels" = "$top" ]; then
+if [ "$changed" = "$top" ]; then
     cp build/$slice/{$slice.lef,${slice}_SS.lib,${slice}_TT.lib,${slice}_FF.lib,6_final.gds} "$copy/build/$slice/"
 fi
 
