@@ -365,7 +365,7 @@ model-ports:
 # sign-off of each changed level with the change's own configuration
 .PHONY: change change-signoff
 CHANGE ?=
-CHANGE_CHECKS ?= frozen,equiv,rtl,routing,drc,lvs,timing,bench
+CHANGE_CHECKS ?= frozen,equiv,rtl,placement,routing,drc,lvs,timing,bench,goals
 
 change:
 	bash flow/change/change.sh $(CHANGE)

@@ -22,7 +22,7 @@ echo "change $name: levels $levels"
 
 # the released databases, as make signoff of the release commit left them
 for level in $levels; do
-    for file in synth.v 6_final.odb 6_final.v 6_final.gds 6_final_SS.spef 6_final_FF.spef; do
+    for file in synth.v 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final_SS.spef 6_final_FF.spef; do
         [ -f "build/$level/$file" ] || { echo "change: build/$level/$file is missing; run make signoff first"; exit 1; }
     done
 done
@@ -44,7 +44,7 @@ for level in $slice $top; do
     mkdir -p "$copy/build/release/$level" "$copy/build/$level"
 done
 for level in $levels; do
-    cp build/$level/{synth.v,6_final.odb,6_final.v,6_final.gds,6_final_SS.spef,6_final_FF.spef} \
+    cp build/$level/{synth.v,6_final.odb,6_final.def,6_final.v,6_final.gds,6_final_SS.spef,6_final_FF.spef} \
         "$copy/build/release/$level/"
 done
 if [ "$changed" = "$top" ]; then
