@@ -14,7 +14,9 @@ The column "covered by" names the testbench run, assertion, sign-off check or
 script that covers each case, and the status gives the release run that
 showed it. Run H is the ``make signoff`` of release 1.1
 (runs/2026-12-25-release-1.1.rst). Its bench runs passed on the RTL and on
-the final netlists of both levels.
+the final netlists of both levels. Run I is the ``make signoff`` of release
+1.2 (runs/2026-12-25-release-1.2.rst), which also records the trial
+changes that cover R20 to R24.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +326,109 @@ against the requirements, the locked limits and the records of release
      - The README's status and the release 1.1 record.
      - passes: the release's targets are listed with their figures in the
        README and the record, and every one is met (run H)
+
+Release 1.2 cases
+-----------------
+
+Release 1.2 adds spare cells to both levels and a stage that makes a
+metal-only change on them. Its plan was read in the same way before the
+work, against the requirements, the locked limits, the sign-off command's
+``[frozen]`` table and the records of release 1.1. Each case is covered
+in the release 1.2 record or in the record of the trial changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 28 18 14
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R20
+     - high
+     - A change in the slice rewrites the slice's views, which the top's
+       floorplan stage hashes, so make rebuilds the top from its
+       floorplan, with a new placement, strip tree and slice feeds, and
+       no ``[frozen]`` table at the top sees it. Kept as it is instead, the
+       top's GDS holds the old slice, the top's ``levels`` check fails,
+       and hold across the boundary (+8.1 ps flat) moves with the new
+       views.
+     - A slice change is a change at both levels. The top's change stage
+       starts from the released top database, reads the changed slice's
+       views and GDS from the change's own folder, repairs the paths
+       between the levels with the top's spares, and has its own
+       ``[frozen]`` table.
+     - The slice trial signed off at both levels, each with ``frozen``
+       keeping the base layers.
+     - passes: the slice trial changed the slice on 17 spares and carried on
+       at the top from the released top database with the changed slice's
+       views and GDS. Hold between the levels was at least 30.3 ps on the
+       changed views, so nothing was repaired, and the top's database
+       stayed byte for byte as released. Both levels' sign-off of the trial
+       passed every check run, ``frozen`` keeping the base layers at both
+       (the top's from the released DEF, run I's record)
+   * - R21
+     - high
+     - Spare flops with their clock tied have no clock, so the clock tree
+       check and scan stitching stop. A fix that uses such a flop is left
+       out of every chain, and one that stitches it in makes a 757-flop
+       slice chain longer than the chain limit.
+     - Spare flops are clocked from their domain's free-running clock, with
+       the data input tied, and stitched into that domain's chains. The
+       chain limit is set with them counted (761), and a change rewires
+       only data in and out.
+     - Clock tree check and scan flush of release 1.2; the trial's chains.
+     - passes: 17 spare flops in the slice and 30 at the top run on the
+       free clocks and are stitched into the chains (slice chains 760 and
+       761 flops at a limit of 761); the clock tree check and the scan flush
+       of run I count them. The trials used a spare flop each and rewired
+       only its data input and output
+   * - R22
+     - medium
+     - Spare XOR2 and XNOR2 in RVT are cells whose fast-corner arcs the
+       flow's two-corner session drops, reading those paths up to 5.8 ps
+       optimistic, while the slice repairs hold to 5 ps. A fix such as
+       ``q <= q ^ cond`` would read +5.0 ps in the stage and -0.8 ps at
+       sign-off.
+     - The sets take LVT XOR2 and XNOR2, whose arcs both corners carry, and
+       the change stage repairs hold to 5 ps plus a 6 ps margin, above the
+       largest timer difference left on the spares' cells.
+     - The trials' sign-off hold at FF.
+     - passes: the trials' hold at FF at sign-off equals the stage's
+       extracted figure within 0.1 ps at every changed endpoint that was
+       compared (slice 40.98 and 68.70 ps, top 18.55 and 47.62 ps, run I's
+       record), above the 11 ps target
+   * - R23
+     - medium
+     - Mapping only each changed register's fan-in cone misses
+       combinational outputs (the AXI4-Lite readies and responses) and
+       clock gate enables, so a fix to ``s_axil_bresp`` or to the LMS
+       gate's enable maps nothing and ``equiv`` fails.
+     - The stage compares every register input, output port, clock gate
+       enable, macro input and slice input.
+     - The stage's report of the differing points in each trial, its
+       netlist cases (an output and a clock gate enable among them), and
+       ``equiv`` of the trials.
+     - passes: the slice trial changed two register inputs and added one
+       register, the top trial changed 33 register inputs and added one;
+       the netlist cases find a changed output and a changed clock gate
+       enable, and ``equiv`` of both trials passes at both levels
+   * - R24
+     - medium
+     - A new control field from a ``ctrl_clk`` register through one gate
+       into a ``clk`` register starts about 10 to 15 ps short of hold at
+       FF, because of the 38 ps hold uncertainty between the clocks, so a
+       12-bit field needs 12 to 24 delay cells near its capture registers,
+       which sets sized only by reach do not hold.
+     - Delay cells per set follow release 1.1's hold buffers by region and
+       that crossing: every set within reach of a ``clk`` register that a
+       ``ctrl_clk`` register feeds carries eight.
+     - The spare plan's table in the floorplan document; the top trial,
+       whose new field crosses from the control slave into the core.
+     - passes: 9 of the top's 27 sets carry eight delay cells. The top trial's new
+       field, captured from the control slave's ``reg_wdata[1]`` into a
+       spare ``clk`` flop, has +18.55 ps of hold at FF at sign-off without
+       a delay cell, and one delay cell raised ``reg_rdata[1]`` from 15.5
+       to 47.6 ps

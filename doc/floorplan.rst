@@ -629,6 +629,28 @@ centre to the farthest cell of its nearest complete set, and fails above
 reports the spares' count and area. ``make check-floorplan-bad`` shows it
 failing on a slice without ten of its sets.
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run I, routed)
+     - slice
+     - top
+   * - sets, spare cells (ties included)
+     - 17, 327
+     - 27, 549
+   * - share of the placed cells, of the cell area
+     - 1.12%, 0.83%
+     - 2.33%, 1.66%
+   * - delay cells, spare flops
+     - 72, 17
+     - 141, 30 (3 on ``ctrl_clk``)
+   * - farthest register from every cell of its nearest set
+     - 23.3 um
+     - 23.3 um
+
+The slice's routed utilization rose from 55.4% to 55.7%. The spares'
+power is in the release 1.2 record (runs/2026-12-25-release-1.2.rst).
+
 Flow
 ----
 

@@ -14,7 +14,11 @@ Measured figures below are those of run H
 (runs/2026-12-25-release-1.1.rst), the ``make signoff`` of commit b119d45
 that is release 1.1, unless a figure names another run. The slice's
 databases in run H are those of release 1.0.2, so its figures are
-unchanged. The hand-off folder is built from run H.
+unchanged. Release 1.2 (run I, runs/2026-12-25-release-1.2.rst, commit
+12dbc30) adds the spare cells, and its record compares every sign-off
+figure with run H's; the figures of this document that it moves are named
+there, and the section on metal-only changes is run I's. The hand-off
+folder of release 1.2 is built from run I.
 
 Clocks
 ------
@@ -639,6 +643,90 @@ begins again with a head overlap. The taps, ``CONTROL`` and
 start or core reset. Software should poll ``DONE`` and then check that the
 fail bits are zero. In run H BIST passed in the gate-level simulation of
 both levels' final netlists.
+
+Metal-only changes
+------------------
+
+Both levels carry spare cells (see :doc:`floorplan`), so that a fault
+found after tapeout can be fixed in the metal and via layers alone. Such a
+change keeps every cell of the released layout with its master and place,
+fill included, keeps the pins and the outline, and rewires only. The base
+layers of the block and of the slice then stay as released.
+
+What a change can do with this base:
+
+- Add logic of up to about a dozen gates near any register. Every register
+  lies within 25 um of a complete set of two inverters, two NAND2, two
+  NOR2, an AND2, an OR2, an AOI21, an OAI21, an XOR2, an XNOR2, a flop and
+  three to eight hold delay cells, and a change can draw on several sets.
+- Add a register in the ``clk`` domain (one spare flop a set) or, near the
+  register file, in the ``ctrl_clk`` domain. A spare flop is already
+  clocked, scanned and counted in the clock tree, so a fix that uses it
+  stays scanned.
+- Repair hold on the paths that it changes with the sets' delay cells,
+  including a new control field from the register file into the core.
+- Change the slice, which changes all four instances alike. The top then
+  keeps its layout and takes the changed slice's views and GDS, and the
+  paths between the levels are repaired with the top's spares.
+
+What it cannot do:
+
+- Add a register behind a clock gate. Spare flops run on the free clock,
+  so a gated register becomes an enable in front of a spare flop, and the
+  RTL of the change must be written that way.
+- Resize, swap or move a cell, so a setup miss cannot be repaired by
+  sizing, and logic of more than a few sets (an adder, a wide compare)
+  means long wires whose timing must be checked.
+- Add or move a pin, change an SRAM, add a clock gate or change the clock
+  tree beyond hanging a spare flop's data on it.
+
+The change stage
+~~~~~~~~~~~~~~~~
+
+A change is a patch in eco/NAME/change.patch against the released RTL (and
+the testbench where behaviour changes), with a sign-off configuration for
+each level that it changes. The released databases come from ``make
+signoff`` of the release commit. ``make change CHANGE=NAME`` then works in
+a copy, build/change/NAME/copy, and leaves the repository's RTL and
+scripts as released:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - step
+     - what it does
+   * - copy
+     - the committed project, with the patch applied, and the released
+       databases, netlists and parasitics of both levels in build/release
+   * - resynthesis
+     - the changed level synthesized again, twice more before technology
+       mapping for the comparison (one run with the patch and one without)
+   * - comparison
+     - flow/change/diff.py compares every register input, output port,
+       clock gate enable and macro input (and at the top every slice input)
+       on the netlists before technology mapping, builds the logic of the
+       points that changed from released nets proved equal to the new
+       ones, and maps it onto the spares' functions (patch.json,
+       differences.rpt)
+   * - patch
+     - flow/change/apply.tcl puts each patch cell on the nearest free spare
+       of its function, rewires, repairs hold with spare delay cells to
+       5 ps plus the largest difference between the flow's timer and
+       sign-off's on the cells used, and routes only the changed nets
+   * - outputs
+     - the changed level's database, DEF, netlist and GDS in the copy's
+       build folder, and for a slice its views, one session a corner
+   * - top after a slice change
+     - the released top database with the changed slice's views and GDS,
+       hold repaired on the paths between the levels with the top's spares
+
+``make change-signoff CHANGE=NAME`` then runs ``signoff`` in the copy on
+eco/NAME/LEVEL.toml, which includes the level's released configuration
+(the locked limits among it), takes the copy's resynthesized netlist and
+changed layout, and adds a ``[frozen]`` table that starts from the released
+final database and keeps the base layers, the pins, the pin order and the
+outline. Its own targets are no cell added, removed, resized or moved.
 
 Hand-off files
 --------------

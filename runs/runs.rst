@@ -179,3 +179,43 @@ not give yet.
      - 0
      - 0
      - top 3,261.7, slice 3,929.4
+   * - 2026-12-25-release-1.2.rst, first start of run I
+     - 9ae9ef6
+     - ``mlse_slice``
+     - stopped in the slice's ECO: 50 markers of the tree's double-spacing rule, 33 GB
+     - slice +231.5
+     - 0
+     - slice +3.2 before the ECO
+     - 0
+     - 50 (router)
+     - --
+   * - 2026-12-25-release-1.2.rst, second start of run I
+     - 1a57b41
+     - both
+     - stopped at the top's tree, after a development build showed the top's ECO keeping one short
+     - slice +231.5
+     - 0
+     - slice +5.4
+     - 0
+     - 0 slice
+     - --
+   * - 2026-12-25-release-1.2.rst, run I (release 1.2)
+     - 12dbc30
+     - both, ``make signoff`` in a fresh clone
+     - SIGNOFF PASS at both levels, every own check passes
+     - top +10.5, slice +231.5
+     - 0
+     - top +11.0, slice +5.4
+     - 0
+     - 0 (one router marker at the top that sign-off does not find)
+     - top 3,321.9, slice 3,958.5
+   * - 2026-12-25-release-1.2.rst, trial changes on run I's databases
+     - 969b6c3 (eco/trial_slice, eco/trial_top)
+     - both levels of each trial
+     - sign-off of the changed checks passes at every level
+     - top +10.6 and +11.7, slice +231.2
+     - 0
+     - top +11.0, slice +5.4
+     - 0
+     - 0
+     - --
