@@ -40,7 +40,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctrl_clk]
 
-# core domain ports, scan chains 0 to 18
+# core domain ports, scan chains 0 to 20
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid m_axis_tready rst_n}]
 set core_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid}]
 for {set chain 0} {$chain < 21} {incr chain} {

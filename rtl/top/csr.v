@@ -65,11 +65,12 @@ module csr (
     // together are always taken write first.
     wire read_request = s_axil_arvalid && !s_axil_awvalid;
 
-    // A request is taken at the edge that raises its readies, since the master must hold its
-    // valids until the handshake. The core access then happens at the next clk edge, while
-    // core_ready still vouches for the core, and the response is ready at the handshake edge.
+    // A read goes to the core at the edge that raises its readies, so that its data is ready at
+    // the handshake edge. A write goes to the core only at its handshake edge, because a master
+    // that enters its own reset can withdraw its valids while the readies are up.
     wire take_write = idle && core_ready && write_request;
     wire take_read = idle && core_ready && read_request;
+    wire write_handshake = write_ready && s_axil_awvalid && s_axil_wvalid;
 
     // handshakes and responses
     always @(posedge ctrl_clk) begin
@@ -88,10 +89,8 @@ module csr (
             end else if (take_read) begin
                 slave_error <= !read_mapped;
             end
-            // Answer only a completed handshake, because a master that enters its own reset can
-            // withdraw its valids while the readies are up.
             if (write_ready) begin
-                write_response <= s_axil_awvalid && s_axil_wvalid;
+                write_response <= write_handshake;
             end else if (s_axil_bready) begin
                 write_response <= 1'b0;
             end
@@ -111,7 +110,7 @@ module csr (
             reg_write <= 1'b0;
             reg_addr <= 10'd0;
             reg_wdata <= 32'd0;
-        end else if (take_write && write_allowed) begin
+        end else if (write_handshake && !slave_error) begin
             reg_toggle <= !reg_toggle;
             reg_write <= 1'b1;
             reg_addr <= s_axil_awaddr[11:2];

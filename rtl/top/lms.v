@@ -242,6 +242,18 @@ module lms (
     // working taps: a register write wins over an update in the same cycle, and a flush keeps them
     wire apply = busy && (phase == 3'd4);
 
+    // A tap written while a step is under way keeps the written value through that step, because
+    // the step's correction was formed from the tap before the write.
+    reg [2:0] tap_written;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n || flush || apply) begin
+            tap_written <= 3'b000;
+        end else if (busy) begin
+            tap_written <= tap_written | tap_write;
+        end
+    end
+
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             tap0 <= 12'h180;
@@ -250,17 +262,17 @@ module lms (
         end else begin
             if (tap_write[0]) begin
                 tap0 <= tap_wdata;
-            end else if (apply && !flush) begin
+            end else if (apply && !flush && !tap_written[0]) begin
                 tap0 <= updated_tap(tap0, product0);
             end
             if (tap_write[1]) begin
                 tap1 <= tap_wdata;
-            end else if (apply && !flush) begin
+            end else if (apply && !flush && !tap_written[1]) begin
                 tap1 <= updated_tap(tap1, product1);
             end
             if (tap_write[2]) begin
                 tap2 <= tap_wdata;
-            end else if (apply && !flush) begin
+            end else if (apply && !flush && !tap_written[2]) begin
                 tap2 <= updated_tap(tap2, product2);
             end
         end

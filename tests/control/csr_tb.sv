@@ -455,7 +455,15 @@ module csr_tb;
             end
         end
         write_accept_time = $time;
-        check_access(1'b1, address, data, strobes, unused_value);
+
+        // The write reaches the core at the clk edge after the handshake edge, which falls at this
+        // very time, so its access is checked just after it while the master goes on.
+        fork
+            begin
+                #1;
+                check_access(1'b1, address, data, strobes, unused_value);
+            end
+        join_none
         if (expected_okay && writable(int'(address[11:2]))) begin
             model[address[5:2]] = data;
         end
@@ -601,6 +609,8 @@ module csr_tb;
             error($sformatf("read %h gave %h, expected %h", address, value, expected));
         end
     endtask
+
+    int writable_words [5] = '{1, 8, 9, 10, 12};
 
     logic [11:0] unmapped_addresses [10] = '{12'h008, 12'h00c, 12'h018, 12'h01c, 12'h02c, 12'h038,
                                              12'h03c, 12'h040, 12'h404, 12'hffc};
@@ -828,6 +838,40 @@ module csr_tb;
         performed.delete();
         check_word(12'h028, 32'h0000_0555);
         section("control reset in mid-transaction drops the response, the write has taken effect");
+
+        // A master reset by the same pin withdraws its write after the slave has taken the request
+        // but before the handshake. Nothing was transferred, so the register must keep its value.
+        foreach (writable_words[index]) begin
+            automatic logic [11:0] address = {writable_words[index][9:0], 2'b00};
+            write_word(address, 32'h0000_0003);
+            model[address[5:2]] = 32'h0000_0003;
+            align_master();
+            awaddr = address;
+            awvalid = 1'b1;
+            wdata = 32'h0000_0006;
+            wstrb = 4'hf;
+            wvalid = 1'b1;
+            @(posedge ctrl_clk);
+            #(CLK_HALF);
+            ctrl_pin_n = 1'b0;
+            drop_master();
+            #(CLK_HALF);
+            if (!(awready && wready)) begin
+                error($sformatf("withdrawn write of %h: readies not raised", address));
+            end
+            repeat (4) @(negedge ctrl_clk);
+            ctrl_pin_n = 1'b1;
+            if (bvalid) begin
+                error($sformatf("withdrawn write of %h answered", address));
+            end
+            wait_until_open();
+            performed.delete();
+            if (core_registers[address[5:2]] !== 32'h0000_0003) begin
+                error($sformatf("withdrawn write of %h reached the core: %h", address, core_registers[address[5:2]]));
+            end
+            check_word(address, 32'h0000_0003);
+        end
+        section("write withdrawn by a master entering reset before its handshake: no core access");
 
         // core reset with a write response waiting: the response is still given
         fork
