@@ -629,19 +629,26 @@ Memory BIST
 
 Memory BIST covers all eleven SRAMs and runs from the control port. Writing
 1 to ``BIST_CONTROL.START`` (0x010, bit 0) starts it, unless it is already
-running. The block first flushes its datapath: ``s_axis_tready`` falls, a
-decision beat already presented stays presented until it is accepted, and
-every block and decision behind it is discarded. All eleven SRAMs are then
-tested at once by March C-, which takes 10 N cycles for N rows, about
-2,560 ``clk`` cycles (3.2 us) for the 256-row SRAMs.
+running. ``BUSY`` is set at the first ``clk`` edge after the write's
+handshake edge and stays set through the flush and the test until ``DONE``.
+The block first flushes its datapath: ``s_axis_tready`` falls, no beat of
+the old stream is newly presented on ``m_axis`` from the second ``clk``
+edge after the handshake edge, a decision beat presented then stays
+presented until it is accepted, and every block and decision behind it is
+discarded. ``BLOCKS`` returns to 0. An LMS update under way stops at the
+step that the flush meets, and the taps keep the steps already made.
+Overlap comparisons not yet counted are discarded, and ``OVERLAP_ERRORS``
+keeps the count so far. All eleven SRAMs are then tested at once by March
+C-, which takes 10 N cycles for N rows, and ``DONE`` is set at most 2,570
+``clk`` cycles (3.2 us) after the START write's handshake edge.
 
 ``BIST_STATUS`` (0x014) gives ``BUSY`` in bit 0, ``DONE`` in bit 1 and one
 fail bit per SRAM in bits 26 to 16, as listed in :doc:`interface`. When
 BIST ends the datapath restarts as after a core reset, so the sample stream
 begins again with a head overlap. The taps, ``CONTROL`` and
-``OVERLAP_ERRORS`` keep their values, and the fail bits stay until the next
-start or core reset. Software should poll ``DONE`` and then check that the
-fail bits are zero. In run H BIST passed in the gate-level simulation of
+``OVERLAP_ERRORS`` keep their values. ``DONE`` and the fail bits stay until
+the next START or core reset, and reading ``BIST_STATUS`` clears nothing.
+Software should poll ``DONE`` and then check that the fail bits are zero. In run H BIST passed in the gate-level simulation of
 both levels' final netlists.
 
 Metal-only changes

@@ -288,7 +288,7 @@ nothing and answers OKAY.
      - ``CONTROL``
      - RW
      - 0x0000_0800
-     - [0] ``LMS_FREEZE``, [11:8] ``LMS_MU``
+     - [0] ``LMS_FREEZE``, [11:8] ``LMS_MU``; other bits read as 0 and are ignored on write
    * - 0x010
      - ``BIST_CONTROL``
      - WO
@@ -303,17 +303,17 @@ nothing and answers OKAY.
      - ``TAP0``
      - RW
      - 0x0000_0180
-     - [11:0] working tap h0, read sign-extended to 32 bits
+     - [11:0] working tap h0, read sign-extended to 32 bits; a write takes bits [11:0] and ignores bits [31:12]
    * - 0x024
      - ``TAP1``
      - RW
      - 0
-     - [11:0] working tap h1, read sign-extended
+     - [11:0] working tap h1, read sign-extended; a write takes bits [11:0]
    * - 0x028
      - ``TAP2``
      - RW
      - 0
-     - [11:0] working tap h2, read sign-extended
+     - [11:0] working tap h2, read sign-extended; a write takes bits [11:0]
    * - 0x030
      - ``OVERLAP_ERRORS``
      - RW
@@ -336,11 +336,18 @@ own state.
 AXI4-Lite behaviour
 -------------------
 
-The slave handles one transaction at a time. It raises ``s_axil_awready``
-and ``s_axil_wready`` together when both ``awvalid`` and ``wvalid`` are
-high, and ``s_axil_arready`` when ``arvalid`` is high, and it takes the next
-transaction only after the response has been accepted. A write takes effect
-in the core within the ``ctrl_clk`` cycle in which it is accepted.
+The slave handles one transaction at a time. An idle slave raises
+``s_axil_awready`` and ``s_axil_wready`` together one ``ctrl_clk`` cycle
+after both ``awvalid`` and ``wvalid`` are high, and ``s_axil_arready`` one
+cycle after ``arvalid`` is high. A read waits while ``awvalid`` is high, so
+whenever a write and a read both wait, the write is taken first, in
+whatever cycles they were requested. The response is presented one cycle
+after the handshake. The next request can be accepted at the second
+``ctrl_clk`` edge after the response's handshake edge at the earliest. A
+write takes effect in the core at the first ``clk`` edge after its
+handshake edge. A write whose ``awvalid`` and ``wvalid`` fall before the
+handshake (only a master in reset may do so) has no effect and gets no
+response.
 
 Where requests can meet, the outcome is:
 
@@ -351,8 +358,8 @@ Where requests can meet, the outcome is:
      - outcome
    * - write and read requested in the same cycle
      - the write is taken first, and the read then returns the written value
-   * - ``TAP`` write in the same cycle as an LMS update of that tap
-     - the written value is kept
+   * - ``TAP`` write during an LMS update of that tap
+     - the written value is kept through the update's step under way, and the later steps start from it
    * - ``OVERLAP_ERRORS`` write in the same cycle as a count
      - the register becomes that cycle's count
    * - ``BIST_CONTROL.START`` while BIST runs
@@ -362,7 +369,7 @@ Where requests can meet, the outcome is:
    * - any access while ``rst_n`` or ``ctrl_rst_n`` is in effect
      - not accepted, every ready is low
    * - access in the first ``ctrl_clk`` cycle after both resets have ended
-     - accepted as normal once the readies rise; the readies rise within 8 ``ctrl_clk`` cycles of the later reset's end
+     - accepted as normal once the readies rise; the readies rise within 8 ``ctrl_clk`` cycles of the later reset pin's rising edge
    * - ``ctrl_rst_n`` during a transaction
      - a write already accepted has taken effect; its response is dropped
    * - ``rst_n`` during a transaction whose response is waiting

@@ -255,26 +255,38 @@ and the register writes alone, whatever the handshake timing.
 
 A software write to a ``TAP`` register replaces the working tap. Written
 while no block has started since the restart, it becomes part of W_0.
-Written later, it is part of the next W that an update produces. When a
-write and an update change the same tap in the same cycle, the written
-value is kept.
+Written later, it is part of the next W that an update produces. Each k
+of an update takes five ``clk`` cycles. A write that lands in any of them
+counts as made after that k, so the written value is kept through it and
+the update's later k start from it.
 
 Memory BIST
 -----------
 
 Writing 1 to ``BIST_CONTROL.START`` starts memory BIST, unless BIST is
-already running. The datapath is flushed first. ``s_axis_tready`` falls, a
-beat presented on ``m_axis`` stays presented until it is accepted, and
-every block, row and decision in flight behind it is discarded. The
-functional ports are taken off the memories, and all eleven memories are
-then tested at once by March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
-down r1 w0; up r0) with all-zero and all-one words, 10 N cycles for N rows.
-A read that differs sets the memory's fail bit. When every engine has
-finished, ``BIST_STATUS.DONE`` is set and the datapath restarts as after a
-core reset, so stream symbol numbering, block numbering and the tap history
+already running. The write takes effect at the first ``clk`` edge after its
+handshake edge, which sets ``BIST_STATUS.BUSY`` and clears ``DONE`` and the
+fail bits. The datapath is flushed first. ``s_axis_tready`` falls, and from
+the second ``clk`` edge after the handshake edge no beat of the old stream
+is newly presented on ``m_axis``. A beat presented then stays presented
+until it is accepted, and every block, row and decision in flight behind it
+is discarded. ``BLOCKS`` returns to 0. An LMS update under way stops at the
+step that the flush meets, and the taps keep the steps already made.
+Overlap comparisons not yet counted are discarded, and ``OVERLAP_ERRORS``
+keeps the count so far.
+
+The functional ports are then taken off the memories, and all eleven
+memories are tested at once by March C- (up w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; up r0) with all-zero and all-one words, 10 N cycles for N
+rows. A read that differs sets the memory's fail bit. When every engine has
+finished, ``DONE`` is set and ``BUSY`` cleared at the same edge, at most
+2,570 ``clk`` cycles after the START write's handshake edge (2,569 in the
+present design). ``BUSY`` is therefore set from the START write, through
+the flush, until ``DONE``. The datapath then restarts as after a core
+reset, so stream symbol numbering, block numbering and the tap history
 start again from zero. The working taps, ``LMS_MU``, ``LMS_FREEZE`` and
-``OVERLAP_ERRORS`` keep their values. The fail bits stay until the next
-start or core reset.
+``OVERLAP_ERRORS`` keep their values. ``DONE`` and the fail bits stay until
+the next START or core reset, and reading ``BIST_STATUS`` clears nothing.
 
 Peak workload
 -------------
@@ -321,11 +333,14 @@ control domain's view of the core reset. The core's pipeline is four
 flops deep and the control domain's two. A reset is in effect from the
 cycle in which the synchronized reset reaches the logic until it releases,
 six to seven ``clk`` cycles after each edge of ``rst_n`` and four to five
-``ctrl_clk`` cycles after each edge of ``ctrl_rst_n``. The stream handshakes
-and the AXI4-Lite readies already fall with the output of the core's
-synchronizer, four cycles before the core logic resets, so that nothing is
-accepted that the reset would then clear. A transfer accepted before the reset takes effect is lost
-with the rest of the data in flight. While ``rst_n`` is in effect
+``ctrl_clk`` cycles after each edge of ``ctrl_rst_n``. Counting the ``clk``
+edges after the edge of ``rst_n``, ``s_axis`` and ``m_axis`` can transfer for
+the last time at the third edge, and the control port at the last
+``ctrl_clk`` edge up to the fifth (the fourth or the fifth), because the
+slave takes requests on a registered copy of the synchronizer's output. The
+core logic resets at the seventh edge. A write accepted before then is
+cleared by the reset, even where it was answered OKAY, and so is every
+transfer accepted before the reset with the rest of the data in flight. While ``rst_n`` is in effect
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. While either reset is in
 effect ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,
 because most registers live in the core domain. A reset of the control
