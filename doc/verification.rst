@@ -199,7 +199,15 @@ tests/control/ tests the control modules on their own:
 - ``csr`` against a core-side responder: reads, writes, ``SLVERR``,
   write and read in the same cycle, readies low during either reset and
   while the core is in reset, a reset in the middle of a transaction,
-  back-to-back transactions and random handshake delays.
+  back-to-back transactions and random handshake delays. A write reaches
+  the core at the ``clk`` edge after its handshake edge, and a write that a
+  master entering reset withdraws after the readies rise must leave every
+  writable register unchanged.
+- ``lms`` against a model of the update written from the formula above:
+  random blocks at every ``LMS_MU`` with saturating taps, ``LMS_FREEZE``, a
+  ``TAP`` write landing on every edge from before to after an update (the
+  written value must be kept through the step under way, or count as made
+  before it), and a flush on every edge of an update.
 - ``reset_sync``: the assertion and release timing, and the bypass in
   ``test_mode``.
 

@@ -14,7 +14,7 @@ RUN_FLAGS := +verilator+seed+$(SEED) +verilator+rand+reset+2
 # name, top module, sources, options
 simulate = $(VERILATOR) --Mdir $(BUILD)/$(1) -o $(1) --top-module $(2) $(4) $(3) > $(BUILD)/$(1).build.log && $(BUILD)/$(1)/$(1) $(RUN_FLAGS)
 
-TESTS := march_c_256x32 march_c_128x64 march_c_256x64 reset_sync csr top_bist clock_gate
+TESTS := march_c_256x32 march_c_128x64 march_c_256x64 reset_sync csr top_bist clock_gate lms
 
 .PHONY: test lint clean $(TESTS)
 
@@ -45,6 +45,9 @@ top_bist: | $(BUILD)
 clock_gate: | $(BUILD)
 	$(call simulate,$@,clock_gate_tb,asap7_cells.vlt clock_gate_tb.sv $(COMMON)/clock_gate.v $(CELLS),-Wno-SPECIFYIGN)
 
+lms: | $(BUILD)
+	$(call simulate,$@,lms_tb,asap7_cells.vlt lms_tb.sv $(TOP)/lms.v $(TOP)/tap_history.v $(COMMON)/clock_gate.v $(CELLS),-Wno-SPECIFYIGN)
+
 lint:
 	$(LINT) $(COMMON)/sync.v
 	$(LINT) --timescale 1ps/1ps -Wno-SPECIFYIGN --top-module clock_gate asap7_cells.vlt $(COMMON)/clock_gate.v $(CELLS)
@@ -53,6 +56,7 @@ lint:
 	$(LINT) $(TOP)/reset_sync.v $(COMMON)/sync.v
 	$(LINT) $(TOP)/csr.v
 	$(LINT) $(TOP)/top_bist.v $(COMMON)/march_c.v
+	$(LINT) --timescale 1ps/1ps -Wno-SPECIFYIGN --top-module lms asap7_cells.vlt $(TOP)/lms.v $(TOP)/tap_history.v $(COMMON)/clock_gate.v $(CELLS)
 
 clean:
 	rm -rf $(BUILD)
