@@ -203,7 +203,7 @@ tests/control/ tests the control modules on their own:
   the core at the ``clk`` edge after its handshake edge, and a write that a
   master entering reset withdraws after the readies rise must leave every
   writable register unchanged.
-- ``lms`` against a model of the update written from the formula above:
+- ``lms`` against a model of the update written from the specification's formula:
   random blocks at every ``LMS_MU`` with saturating taps, ``LMS_FREEZE``, a
   ``TAP`` write landing on every edge from before to after an update (the
   written value must be kept through the step under way, or count as made
