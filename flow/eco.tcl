@@ -146,7 +146,7 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
     # A kept net whose pin the router can no longer reach stops it (DRT-1231), and one that a new wire or
     # cell crowds keeps the violation, since without guides the router does not route it. Such nets get
     # their guides back and their wires taken up, and the routing is run again.
-    proc route_again {names} {
+    proc restore_guides {names} {
         global block kept_guides
         set restored {}
         foreach name [lsort -unique $names] {
@@ -160,7 +160,20 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
                 lappend restored $name
             }
         }
-        return [take_up $restored]
+        return $restored
+    }
+
+    proc route_again {names} {
+        return [take_up [restore_guides $names]]
+    }
+
+    proc guided {names} {
+        global block
+        lmap name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [llength [$net getGuides]] == 0} continue
+            set name
+        }
     }
 
     # The tree builder gave its nets a non-default rule of double spacing, which sign-off does not check.
@@ -223,13 +236,28 @@ if {[lindex $before 0] < 0 || [lindex $before 1] < $eco_hold_margin || [lindex $
         # The kept nets beside a marker are routed again with it. A marker between nets that were both
         # routed in this round stayed through five rounds of twenty iterations at the top's first run
         # with spares, so from the second round the marker's own nets are taken up too.
+        # A net without guides would be left open, so only guided nets are taken up.
         set taken [route_again $crowded]
         if {$attempt > 1} {
-            incr taken [take_up [lsearch -all -inline -not $crowded {V[DS][DS]}]]
+            incr taken [take_up [guided [lsearch -all -inline -not $crowded {V[DS][DS]}]]]
         }
         puts "eco: $violations violations left, wires of $taken nets at them taken up, routed again"
     }
     puts "router violations after the eco: $violations[expr {$violations ? " between [join $markers {, }]" : ""}]"
+
+    # Every net gets its guides back before the database is written. Run J's second round took up the wires
+    # of marker nets whose guides the first round had set aside, and the router left six of them open.
+    restore_guides [dict keys $kept_guides]
+    set open_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] +
+            [llength [$net getBTerms]] > 1} {
+            lappend open_nets [$net getName]
+        }
+    }
+    if {[llength $open_nets]} {
+        error "eco: [llength $open_nets] nets left without wires: [join [lrange $open_nets 0 9] {, }]"
+    }
     write_db $eco_db
     set repaired 1
 
