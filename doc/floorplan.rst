@@ -179,19 +179,19 @@ end of the south edge and ends near the scan outputs at its east end.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 756
+     - 760
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 756
+     - 761
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 756
+     - 760
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - 757
+     - 761
 
 SDFH has only the inverted output, and each SI is taken from the previous
 flop's QN, so every stage inverts. The flop at position p (0 next to the
@@ -351,8 +351,9 @@ Scan chains
 
 The top carries chains 16 to 21. The stitch stage finds the clock port
 behind every SDFH flop through the clock gates and shares each clock's
-flops among its chains: the 3,597 ``clk`` flops among chains 16 to 20
-(719 or 720 each) and the 65 ``ctrl_clk`` flops in chain 21. No chain crosses a
+flops among its chains: the 3,627 ``clk`` flops among chains 16 to 20
+(725 or 726 each) and the 68 ``ctrl_clk`` flops in chain 21, spare flops
+included. No chain crosses a
 clock, so no lockup latch is needed. The strip is wide and low, so each
 clock's flops are cut into bands of equal count from west to east, and
 each band is walked from south to north in strips 3 um high, eastwards and
@@ -363,7 +364,7 @@ build/parakeet_mlse/scan_chains.txt, in the slice's format.
 
 The first layout had 20 scan ports and three ``clk`` chains of 1,199
 flops, which set the shift time of the block; the two further chains bring
-every top chain below the longest slice chain (757 flops), about 7.6 us of
+every top chain below the longest slice chain (761 flops), about 7.6 us of
 shift at 100 MHz. After the tree the chains are stitched again by clock
 leaf, as in the slice.
 

@@ -588,32 +588,36 @@ domain, so no chain needs a lockup latch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 44 28
+   :widths: 12 10 38 20 20
 
    * - chains
      - clock
      - location
-     - flops per chain
+     - flops per chain, release 1.2
+     - flops per chain, release 1.3
    * - 4s to 4s+3
      - ``clk``
      - slice s (``u_slice0`` to ``u_slice3``, west to east)
-     - 756, 756, 756 and 757
+     - 760, 761, 760 and 761
+     - 760, 761, 760 and 761
    * - 16 to 20
      - ``clk``
-     - top strip, the top's 3,597 ``clk`` flops
-     - 719, 719, 720, 719 and 720
+     - top strip, the top's ``clk`` flops
+     - 724 or 725 each
+     - 725, 725, 726, 725 and 726
    * - 21
      - ``ctrl_clk``
      - top strip
-     - 65
+     - 68
+     - 68
 
 In scan shift ``scan_en`` and ``test_mode`` are high and the tester's
 100 MHz clock drives both clock ports. ``scan_en`` is also the test enable
 of every clock gate, so gated registers shift as well. ``test_mode``
 bypasses the reset synchronizers, so the tester controls the internal
 resets from the reset pins. In functional operation both pins must be held
-low. The longest chain is a slice chain of 757 flops, so a full load takes
-757 shift cycles, 7.6 us at 100 MHz. Each stage inverts, so a chain of N flops returns its input
+low. The longest chain is a slice chain of 761 flops in both releases, so a
+full load takes 761 shift cycles, 7.6 us at 100 MHz. Each stage inverts, so a chain of N flops returns its input
 on ``scan_out`` N clocks later, inverted when N is odd. The chain order,
 with the inversion of every flop, comes with the netlist in the
 scan-chain file of each level.

@@ -369,7 +369,7 @@ runs every one after both levels' sign-off runs.
        configurations include, scan flops; on the routed levels also the
        SLVT share (at most 25% of cells), signal wires up to the top signal
        layer, and every scan chain against its file (connections, one
-       clock per chain, at most 757 flops, the longest slice chain).
+       clock per chain, at most 761 flops, the longest slice chain).
      - a pins file with two pins swapped (in CI)
 
 Continuous integration
