@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import json
 import os
 import re
 import shutil
+import subprocess
 import sys
 
 import ir_instances
+
+HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 def link_run(run, copy, changed):
@@ -34,13 +36,15 @@ def rewrite_voltages(run, copy, net, change):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=("column", "unparsed", "missing", "instance", "scale"))
+    parser.add_argument("case", choices=("column", "unparsed", "missing", "instance", "load", "cells"))
     parser.add_argument("--run", required=True)
     parser.add_argument("--copy", required=True)
     parser.add_argument("--net", default="VDD")
     parser.add_argument("--column", default="Voltage")
     parser.add_argument("--instance", default="u_slice2")
     parser.add_argument("--factor", type=float, default=3.0)
+    parser.add_argument("--odb")
+    parser.add_argument("--count", type=int, default=100)
     arguments = parser.parse_args()
     net = arguments.net
     voltages = os.path.join("ir", f"{net}.voltage.csv")
@@ -76,36 +80,39 @@ def main():
                 return kept
             rewrite_voltages(arguments.run, arguments.copy, net, change)
 
-        # the run as it would read at a higher load: every drop on the rail, the log's worst and
-        # report.json's ir_drop_mv scaled alike, so that only the limit can fail
+        # the top's run as it would have been given a higher load, with its own solution left as it was
+        elif arguments.case == "load":
+            script = os.path.join("ir", f"{net}.tcl")
+            link_run(arguments.run, arguments.copy, {script})
+            text = open(os.path.join(arguments.run, script)).read()
+
+            def scale(match):
+                return f'{match.group(1)} "{float(match.group(2)) * arguments.factor!r}"'
+            line = re.search(r"^set ::so::watts .*$", text, re.M)
+            if not line:
+                raise ir_instances.CheckError(f"{arguments.run}/{script}: no power list")
+            scaled = re.sub(r'("(?:[^"\\]|\\.)*") "([-+0-9.eE]+)"', scale, line.group(0))
+            open(os.path.join(arguments.copy, script), "w").write(text.replace(line.group(0), scaled))
+
+        # the slice's database less some cells, named by the run's scripts as the one that it read
         else:
-            log = os.path.join("ir", f"{net}.log")
-            link_run(arguments.run, arguments.copy, {voltages, log, "report.json"})
-            rail = 0.0 if net in ir_instances.GROUND_NETS else float(
-                re.search(r'^set ::so::volts "([-+0-9.eE]+)"$',
-                          open(os.path.join(arguments.run, "ir", f"{net}.tcl")).read(), re.M).group(1))
-
-            def change(rows):
-                index = rows[0].index("Voltage")
-                for row in rows[1:]:
-                    row[index] = f"{rail - (rail - float(row[index])) * arguments.factor:.6f}"
-                return rows
-            rewrite_voltages(arguments.run, arguments.copy, net, change)
-
-            text = open(os.path.join(arguments.run, log)).read()
-            worst = float(re.search(r"^Worstcase IR drop\s*:\s*([-+0-9.eE]+) V", text, re.M).group(1))
-            text = re.sub(r"^(Worstcase IR drop\s*:\s*)[-+0-9.eE]+ V", f"\\g<1>{worst * arguments.factor:.2e} V",
-                          text, flags=re.M)
-            open(os.path.join(arguments.copy, log), "w").write(text)
-
-            report = json.load(open(os.path.join(arguments.run, "report.json")))
-            worst = []
-            for each in ir_instances.NETS:
-                nodes = ir_instances.read_voltages(os.path.join(arguments.copy, "ir", f"{each}.voltage.csv"), each)
-                each_rail = 0.0 if each in ir_instances.GROUND_NETS else rail
-                worst.append(float(abs(each_rail - nodes["volts"]).max()) * 1000)
-            report["figures"]["ir_drop_mv"] = max(worst)
-            json.dump(report, open(os.path.join(arguments.copy, "report.json"), "w"))
+            scripts = {os.path.join("ir", f"{each}.tcl") for each in ir_instances.NETS}
+            link_run(arguments.run, arguments.copy, scripts)
+            odb = os.path.abspath(os.path.join(arguments.copy, "mlse_slice.odb"))
+            log = os.path.join(arguments.copy, "remove_cells.log")
+            environment = os.environ | {"SOURCE_ODB": ir_instances.need(arguments.odb), "COPY_ODB": odb,
+                                        "COUNT": str(arguments.count)}
+            with open(log, "w") as file:
+                status = subprocess.run(["openroad", "-no_init", "-exit", os.path.join(HERE, "remove_cells.tcl")],
+                                        stdout=file, stderr=subprocess.STDOUT, env=environment).returncode
+            if status or not os.path.isfile(odb):
+                raise ir_instances.CheckError(f"{log}: openroad stopped with status {status}")
+            for script in scripts:
+                text = open(os.path.join(arguments.run, script)).read()
+                text, count = re.subn(r"^set ::so::odb .*$", f'set ::so::odb "{odb}"', text, flags=re.M)
+                if count != 1:
+                    raise ir_instances.CheckError(f"{arguments.run}/{script}: no database named")
+                open(os.path.join(arguments.copy, script), "w").write(text)
     except (ir_instances.CheckError, OSError, ValueError, AttributeError) as error:
         print(f"bad inputs: error: {error}")
         return 2

@@ -194,3 +194,39 @@ def level_map(path, level, net, die, units, macros, pads=(), pad=0.0):
     canvas.mark(x, y, RED, size=5)
     canvas.legend(full_scale)
     canvas.save(path)
+
+
+def flat_map(path, net, nodes, die, macros, rows, pads, pad):
+    full_scale = max(float(nodes["drop_mv"].max()), 1e-3)
+    canvas = Canvas(die, 2.5, f"FLAT {net} AT PEAK")
+    canvas.drops(nodes["x"], nodes["y"], nodes["drop_mv"], full_scale)
+
+    # the slices are drawn by their cells; the top's SRAMs are one node each
+    for macro in macros:
+        left, bottom, right, top = macro["box"]
+        inside = nodes["instance"] == macro["name"]
+        fill = colour_scale(np.array(nodes["drop_mv"][inside].max() / full_scale)) if inside.any() else None
+        canvas.box(left, bottom, right, top, WHITE, 1, fill=fill)
+
+    half = pad / 2
+    for pad_net, x, y in pads:
+        if pad_net == net:
+            canvas.box(x - half, y - half, x + half, y + half, WHITE, 2)
+        else:
+            canvas.box(x - half, y - half, x + half, y + half, GREY, 1)
+
+    for row in rows:
+        if row["net"] != net:
+            continue
+        x, y = row["flat_xy"]
+        canvas.mark(x, y, RED, size=3)
+        macro = next((macro for macro in macros if macro["name"] == row["instance"]), None)
+        if macro:
+            left, _, _, top = macro["box"]
+            canvas.label(left + 2.4, top - 2.4, row["instance"].upper())
+            canvas.label(left + 2.4, top - 8.0, f"{row['flat_mv']:.2f} mV")
+
+    worst = int(np.argmax(nodes["drop_mv"]))
+    canvas.mark(nodes["x"][worst], nodes["y"][worst], RED, size=6)
+    canvas.legend(full_scale)
+    canvas.save(path)

@@ -115,7 +115,7 @@ constraints() {
 # IR maps and table of the project's per-instance check, which make signoff runs after both levels' sign-off
 ir_maps() {
     local failed=0 file
-    for file in ${slice}_VDD.png ${slice}_VSS.png ${top}_VDD.png ${top}_VSS.png ir_instances.csv; do
+    for file in ${slice}_VDD.png ${slice}_VSS.png ${top}_VDD.png ${top}_VSS.png flat_VDD.png flat_VSS.png ir_instances.csv; do
         copy $ir/$file ir/$file || { failed=1; continue; }
         if [[ $ir/$file -ot build/$top/6_final.odb ]]; then
             echo "$ir/$file is older than build/$top/6_final.odb, so it differs from this run"
