@@ -517,7 +517,10 @@ whole number of strap pairs, every instance sees the same offsets, and the
 top's power grid stage checks that the straps over each instance match.
 The slice's power grid stage writes the crossing points per rail, in slice
 coordinates, to build/mlse_slice/ir_sources.toml as ``power.sources`` for
-the slice's sign-off.
+the slice's sign-off. The two shares are budgets for the grids' design.
+The figure held to the limit for each slice instance comes from a flat
+solution of both grids (checks/ir_instances), because the top's own IR run
+ties each slice's supply pins into one node.
 
 Spare cells
 -----------

@@ -17,8 +17,12 @@ databases in run H are those of release 1.0.2, so its figures are
 unchanged. Release 1.2 (run I, runs/2026-12-25-release-1.2.rst, commit
 12dbc30) adds the spare cells, and its record compares every sign-off
 figure with run H's; the figures of this document that it moves are named
-there, and the section on metal-only changes is run I's. The hand-off
-folder of release 1.2 is built from run I.
+there, and the section on metal-only changes is run I's. Release 1.3 (run
+J, runs/2026-12-26-release-1.3.rst) mends the control port's writes and
+the LMS's tap writes, and lays the top out again. Its record compares its
+sign-off figures with run I's. The power and IR figures, the scan chains
+and the BIST timing of this document are run J's, and the hand-off folder
+of release 1.3 is built from run J.
 
 Clocks
 ------
@@ -514,17 +518,17 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run H the
-block draws 71.37 mW at TT on that workload, about 102 mA on each rail at
-0.7 V and 127 mA at 1.25 times, of which 14.28 mW in each slice. The top's
-clock tree takes 1.86 mW of it, against 3.40 mW in release 1.0.2. The SRAM
+eleven macros) to the power that their Liberty views give. In run J the
+block draws 71.59 mW at TT on that workload, about 102 mA on each rail at
+0.7 V and 128 mA at 1.25 times, of which 14.31 mW in each slice. The top's
+clock tree takes 1.93 mW of it, against 3.40 mW in release 1.0.2. The SRAM
 figures are estimates, so the total is an estimate too.
 
 Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run H's figures.
+run J's figures.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +537,7 @@ run H's figures.
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run H, worst rail at peak power
+     - run J, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -541,42 +545,49 @@ run H's figures.
    * - top grid, from the bumps to the slice pins and the strip's cells
      - 1.9% (13.3 mV)
      - 2.375% (16.6 mV)
-     - 1.24% (8.71 mV, VDD)
-   * - total at the worst slice instance
+     - 1.26% (8.81 mV, VDD)
+   * - both grids solved flat, at the worst slice instance
      - 2.4% (16.8 mV)
      - 3.0% (21 mV)
-     - 1.65% (11.6 mV, ``u_slice3``, VDD), 2.07% at 1.25 times
+     - 1.71% (11.98 mV, ``u_slice3``, VSS), 2.14% at 1.25 times
+
+The top's own IR run ties the supply pins of each slice into one node, so
+the per-instance figure is taken from a flat solution of both grids, in
+which every crossing of a slice's M6 straps with the top's M7 straps keeps
+its own voltage. The sum of the two levels' worst drops is not a bound:
+on run J's VSS it read up to 2.03 mV below the flat figure (``u_slice3``).
 
 Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run H stays 6.5 mV (0.93% of 0.7 V) inside the block's limit,
+instance of run J stays 6.0 mV (0.86% of 0.7 V) inside the block's limit,
 which is what the block leaves to the chip's grid if the chip's share is
-counted against the same 3%. The IR maps per rail, for the top and for
-each slice instance, and the per-instance table come with the hand-off.
+counted against the same 3%. The IR maps per rail, for the top, for the
+slice and of the flat solution, and the per-instance table come with the
+hand-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - rail, run H, at 1.25 times peak power
+   * - rail, run J, at 1.25 times peak power
      - ``u_slice0``
      - ``u_slice1``
      - ``u_slice2``
      - ``u_slice3``
      - strip
-   * - VDD, top grid plus slice grid
-     - 2.05%
-     - 1.96%
-     - 2.00%
-     - 2.07%
-     - 1.53%
-   * - VSS, top grid plus slice grid
-     - 1.87%
-     - 1.74%
-     - 1.58%
-     - 1.85%
+   * - VDD, flat
+     - 1.94%
+     - 1.92%
+     - 1.71%
+     - 1.64%
      - 1.50%
+   * - VSS, flat
+     - 1.88%
+     - 1.48%
+     - 1.62%
+     - 2.14%
+     - 1.38%
 
 Scan
 ----
@@ -625,7 +636,7 @@ scan-chain file of each level.
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
 specifies, so the scan outputs are constant in functional operation. The
 four-state reset check shows every scan output known after reset on the
-final netlists of run H, and the scan flush shifts every chain of both
+final netlists of run J, and the scan flush shifts every chain of both
 netlists.
 
 Memory BIST
@@ -652,8 +663,9 @@ BIST ends the datapath restarts as after a core reset, so the sample stream
 begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values. ``DONE`` and the fail bits stay until
 the next START or core reset, and reading ``BIST_STATUS`` clears nothing.
-Software should poll ``DONE`` and then check that the fail bits are zero. In run H BIST passed in the gate-level simulation of
-both levels' final netlists.
+Software should poll ``DONE`` and then check that the fail bits are zero.
+In run J BIST passed in the gate-level simulation of both levels' final
+netlists.
 
 Metal-only changes
 ------------------
@@ -818,11 +830,16 @@ records every file in a manifest.
      - static IR drop of the top grid per rail, with the bumps, the four
        slice instances and the strip. Both kinds of map are drawn at peak
        power.
+   * - ``ir/flat_VDD.png``, ``ir/flat_VSS.png``
+     - PNG
+     - static IR drop of both grids solved flat per rail, at peak power
    * - ``ir/ir_instances.csv``
      - CSV
-     - for each rail and each slice instance and the strip, the drop of
-       the top grid, of the slice grid and their sum, scaled to 1.25 times
-       peak power and compared with the limit given under Power
+     - for each rail and each slice instance and the strip, the worst drop
+       of the flat solution (``flat_mv``) and that drop scaled to 1.25
+       times peak power (``scaled_mv``, ``scaled_pct``) against the limit
+       given under Power, and beside them the drop of the top grid, of the
+       slice grid and their sum
    * - ``pin_order.tsv``
      - TSV
      - the block's pins from west to east for the equalizer's owner, with
@@ -860,7 +877,8 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-Release 1.1 was handed off from run H: on the checkout of commit b119d45
+Release 1.3 was handed off from run J in the same way, on the checkout of
+its commit after its ``make signoff``. Release 1.1 was handed off from run H: on the checkout of commit b119d45
 after its ``make signoff``, every step of ``make handoff`` passed, and the
 manifest names that commit with runs/signoff.csv changed, which is the
 run's own record. Releases 1.0 (commit fcc37be, run D), 1.0.1 (commit

@@ -354,13 +354,18 @@ runs every one after both levels' sign-off runs.
        missing file, a 600 ps clock, output delays removed, a slice copy
        without its SPEF, a slice that does not link
    * - checks/ir_instances
-     - For each rail and slice instance, the top's worst drop at the
-       instance's supply pins plus the slice's own worst drop, scaled to
-       1.25 times peak power, must stay within 3% of 0.7 V. It also gives
-       the top's worst drop at the strip's cells and draws one IR map per
-       rail and level.
+     - A flat model of both grids (the top's final database with each
+       slice instance's supply wiring and cells placed in, the slice macros
+       removed) is solved per rail with the top sign-off run's feed points,
+       layer resistances and instance power. The worst drop over each
+       slice instance and over the strip, scaled to 1.25 times peak power,
+       must stay within 3% of 0.7 V. The sum of the top's drop at the
+       instance and the slice's own worst drop is printed beside it. It
+       draws one IR map per rail and level and one of the flat solution.
      - a missing column, an unreadable line, a missing file, an instance
-       without nodes, a drop over the limit
+       without nodes, a database that the sign-off runs did not read, a
+       slice without 100 of its cells, twenty times the load on the top's
+       VDD run
    * - flow/check_floorplan.tcl
      - On the placed levels (CI) and, with ``STAGE=final``, on the routed
        ones: outline utilization, keep-outs, macro orientation and order,

@@ -219,3 +219,33 @@ not give yet.
      - 0
      - 0
      - --
+   * - 2026-12-26-release-1.3.rst, first start of run J
+     - 30f66b6
+     - both
+     - stopped after the top's ECO, whose second round left 33 nets without wires
+     - top +5.3 (ECO's extraction), slice +231.5
+     - 0
+     - top -24.6 (open net at the sample memories), slice +5.4
+     - 0
+     - 8 (router, top)
+     - --
+   * - 2026-12-26-release-1.3.rst, second start of run J
+     - 6d1918c
+     - both, ``make signoff`` in the same clone
+     - SIGNOFF PASS at both levels, every own check passes (the per-instance IR check as in release 1.2)
+     - top +3.1, slice +231.5
+     - 0
+     - top +9.9, slice +5.4
+     - 0
+     - 0 (four router markers at the top that sign-off does not find)
+     - top 3,335.9, slice 3,958.5
+   * - 2026-12-26-release-1.3.rst, run J (release 1.3)
+     - 9d2a2d0
+     - both, ``make signoff`` in the same clone, every stage up to date
+     - SIGNOFF PASS at both levels, every own check passes, the per-instance IR from the flat solution (worst 2.14%)
+     - top +3.1, slice +231.5
+     - 0
+     - top +9.9, slice +5.4
+     - 0
+     - 0 (four router markers at the top)
+     - top 3,335.9, slice 3,958.5

@@ -15,8 +15,8 @@ divided from the core clock. The block sustains 3.5 symbols per cycle.
 
 ![routed block](doc/images/parakeet_mlse_routed.png)
 
-The routed block (341.9 x 171.0 um) from run I, the release run of
-runs/2026-12-25-release-1.2.rst, drawn by flow/layout_image.py from its
+The routed block (341.9 x 171.0 um) from run J, the release run of
+runs/2026-12-26-release-1.3.rst, drawn by flow/layout_image.py from its
 final DEF: the four slices in a row along the north, shown as their
 abstracts, and the top's strip along the south edge with its two sample
 SRAMs, the decision SRAM and its wiring. The magenta frames are the top's
@@ -24,66 +24,64 @@ spare sets. Every pin lies on the south edge.
 
 ## Status
 
-Release 1.2 is commit 12dbc30. Its `make signoff` (run I,
-runs/2026-12-25-release-1.2.rst), one run of that commit from start to
-finish in a fresh clone, gives SIGNOFF PASS at `mlse_slice` and at
-`parakeet_mlse`, and every own check passes: the layout check, the scan
-flush of all 22 chains, the four-state reset, flat timing, the
+Release 1.3 is commit 9d2a2d0. Its `make signoff` (run J,
+runs/2026-12-26-release-1.3.rst), run in a clone at that commit, gives
+SIGNOFF PASS at `mlse_slice` and at `parakeet_mlse`, and every own check
+passes. The clone's flow stages had been built there by earlier starts of
+the same run at commits 30f66b6 and 6d1918c, whose stage inputs are this
+commit's, and were up to date. The own checks are the layout check, the
+scan flush of all 22 chains, the four-state reset, flat timing, the
 per-instance IR report and the clock tree check. `signoff run
-signoff/NAME.toml --release` passes at both levels on the same checkout,
-and `make handoff` builds the hand-off folder from it. signoff/pending is
-empty. Every figure below is run I's. Release 1.2 adds spare cells to both
-levels for metal-only changes (17 sets in the slice and 27 at the top,
-every register within 23.3 um of a complete set, 1.1% and 2.3% of the
-placed cells) and a change stage, `make change`, which was tried once at
-each level on run I's databases and signed off there. Later commits add the change stage, its trials and the documents, and
-change no input of a `make signoff` stage. Release 1.2 misses
-some of its own targets, listed under Open: setup at SS at the top is
-+10.5 ps against 60, the clock slew of both levels and the top's worst
-slew are 2.8 to 5.9% above release 1.1's figures, the top's port skew
-rose from 7.4 to 11.0 ps in the functional mode, and the top keeps one
-router marker.
+signoff/NAME.toml --release` passes at both levels in the same clone, and
+`make handoff` builds the hand-off folder from it. signoff/pending is
+empty. Every figure below is run J's. Later
+commits add the documents and the run record, and change no input of a
+`make signoff` stage.
+
+Release 1.3 mends two faults of release 1.2's RTL and one of its
+per-instance IR figure. The control port now hands a write to the core
+only at its handshake, so a write that a master in reset withdraws has no
+effect, and a `TAP` write that lands while an LMS step is under way is
+kept through that step. The per-instance IR figure is now taken from a
+flat solution of both levels' grids. The ECO stage no longer leaves nets
+without wires in its second round. The slice is release 1.2's, unchanged.
+The top still misses release 1.2's setup target (+3.1 ps at SS against
+60), and keeps four router markers that sign-off does not find.
 
 | target | required | measured | source |
 |---|---|---|---|
 | throughput | at least 3.5 symbols per cycle | 3.500 | bench `test=workload` |
 | setup, slice | 0 ps at SS | +231.5 ps (routed, extracted) | slice sign-off |
 | hold, slice | 0 ps at FF | +5.4 ps | slice sign-off |
-| setup, top | 0 ps at SS | +10.5 ps (slices by their views); flat +10.5 ps | top sign-off, checks/flat_timing |
-| hold, top | 0 ps at FF | +11.0 ps; flat +6.7 ps | top sign-off, checks/flat_timing |
-| slew | at most 320 ps | 0 pins over, worst 244.3 ps (top), 251.9 ps (slice) | sign-off `electrical` |
-| port skew | at most 62.5 ps at SS | 11.0 ps top, 13.2 ps slice (worst mode) | sign-off `clocks` |
-| clock slew | at most 60 ps at TT | 34.2 ps top, 35.5 ps slice | sign-off `clocks` |
-| SLVT share | at most 25% of cells | 17.7% slice, 3.9% top (routed) | layout check |
+| setup, top | 0 ps at SS | +3.1 ps (slices by their views); flat +3.1 ps | top sign-off, checks/flat_timing |
+| hold, top | 0 ps at FF | +9.9 ps; flat +6.7 ps | top sign-off, checks/flat_timing |
+| slew | at most 320 ps | 0 pins over, worst 234.9 ps (top), 251.9 ps (slice) | sign-off `electrical` |
+| port skew | at most 62.5 ps at SS | 15.1 ps top, 13.2 ps slice (worst mode) | sign-off `clocks` |
+| clock slew | at most 60 ps at TT | 31.6 ps top, 35.5 ps slice | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 17.7% slice, 3.1% top (routed) | layout check |
 | slice utilization | 52% at the start | 51.9% at the floorplan, 55.7% routed | layout check |
 | channels | at most 12 um | 10.2 um | layout check |
 | IR drop, slice grid | 0.5% of 0.7 V at peak power | 0.41% VDD, 0.36% VSS | slice sign-off `ir` |
-| IR drop, top grid | 1.9% at peak power | 1.25% VDD, 1.15% VSS | top sign-off `ir` |
-| IR drop per slice instance | 3% at 1.25 times peak power | worst 2.07% (`u_slice3`, VDD) | checks/ir_instances |
+| IR drop, top grid | 1.9% at peak power | 1.26% VDD, 1.17% VSS | top sign-off `ir` |
+| IR drop per slice instance | 3% at 1.25 times peak power | worst 2.14% (`u_slice3`, VSS), both grids solved flat | checks/ir_instances |
 | die area (locked goal) | at most 58,457.4 um2 | 58,457.4 um2 | top sign-off `goals` |
-| cells | estimate about 109,000; planned about 146,000 placed at 8 states (the planned size corrected to the measured one) | 140,033 placed (4 x 29,130 + 23,513), spares included; 144,012 synthesized; cells by unit in doc/specification.rst | sign-off `size`, runs/cell_counts.rst |
-| scan chains | none longer than a slice chain (761 with its spare flops) | slice 760 to 761, top 724 to 725 and 68 | layout check, checks/scan_flush |
+| cells | estimate about 109,000; planned about 146,000 placed at 8 states (the planned size corrected to the measured one) | 140,219 placed (4 x 29,130 + 23,699), spares included; 144,135 synthesized; cells by unit in doc/specification.rst | sign-off `size`, runs/cell_counts.rst |
+| scan chains | none longer than a slice chain (761 with its spare flops) | slice 760 to 761, top 725 to 726 and 68 | layout check, checks/scan_flush |
 | memory BIST | passes in simulation of the final netlist | `gatesim` passes at both levels | sign-off `gatesim` |
 | mutants | 85% and 70% | slice 96.7% and 100%, top 100% and 90% | sign-off `mutants` |
-| coverage | 90% lines and branches | slice 99.4% and 96.0%, top 99.6% and 98.7% | sign-off `coverage` |
+| coverage | 90% lines and branches | slice 99.4% and 96.0%, top 99.6% and 97.5% (each level's own bench) | sign-off `coverage` |
 | four-state reset | no control output unknown after reset | passes on the RTL and the final netlists | checks/reset_four_state |
-| power | (for IR) | 71.55 mW at TT on the peak workload, 14.31 mW a slice (SRAM figures are estimates) | sign-off `power` |
+| power | (for IR) | 71.59 mW at TT on the peak workload, 14.31 mW a slice (SRAM figures are estimates) | sign-off `power` |
 
-Release 1.2's own targets, against release 1.1 (run H):
+Release 1.3's own targets, against release 1.2 (run I):
 
-| release 1.2 target | required | release 1.1 | release 1.2 | source |
+| release 1.3 target | required | release 1.2 | release 1.3 | source |
 |---|---|---|---|---|
-| reach of the spare sets | every register within 25 um of every cell of a complete set | no spares | 23.3 um slice, 23.3 um top | layout check |
-| spare cells | reported | none | 327 a slice (1.12% of its placed cells, 32.8 um2), 549 at the top (2.33%, 55.1 um2) | layout check |
-| spares' power at TT | reported | none | leakage 0.14 uW a slice and 0.24 uW at the top, total 17.3 and 28.9 uW | `make spare-power` |
-| spread of the top's `clk` registers, routed, SS | at most 50 ps | 25.3 ps | 31.9 ps | checks/clock_tree |
-| hold buffers in the top's final netlist | at most 800 | 538 | 562 | checks/clock_tree |
-| hold at FF, both levels, both modes | at least +5 ps | top +9.7, slice +7.0 ps | top +11.0, slice +5.4 ps | sign-off `slack` |
-| setup at SS, both levels | at least +60 ps | top +75.8, slice +234.0 ps | top +10.5 (missed), slice +231.5 ps | sign-off `slack` |
-| top's clock plus combinational power, TT | at most 4.39 mW | 1.86 + 0.93 mW | 1.91 + 0.92 mW | sign-off `power` |
-| other released figures | within 2% of release 1.1's | | IR per instance 2.07% (2.07%), SLVT, coverage and mutants unchanged or better; clock slew top 34.2 ps (32.2, +5.9%) and slice 35.5 ps (33.8, +5.1%), top port skew 11.0 ps at SS in both modes (7.4 ps functional and 10.5 ps in scan shift), top worst slew 244.3 ps (237.7, +2.8%) missed | sign-off |
-| router markers in the final databases | none | top 2 | slice 0, top 1 (missed) | layout check |
-| change stage tried at each level | signed off | no stage | both trials pass every check run at both levels | runs/2026-12-25-release-1.2.rst |
+| a write withdrawn before its handshake | no effect on any register | applied | no effect | tests/control `csr` |
+| a `TAP` write during an LMS step | kept through the step, later steps from it | corrected from the old taps | kept | tests/control `lms` |
+| per-instance IR figure | an upper bound, at most 3% at 1.25 times peak power | two-level sum with the top's macro node, 2.07% | flat solution of both grids, worst 2.14% (`u_slice3`, VSS); the sum read up to 2.03 mV low on VSS | checks/ir_instances |
+| nets without wires after the ECO | none, checked by the stage | not checked | none | flow/eco.tcl |
+| release 1.2's targets | as release 1.2 | | spare reach 23.3 um slice, 22.2 um top; top spread 39.4 ps SS; 650 hold buffers; hold +9.9 top, +5.4 slice; top clock plus combinational power 1.93 + 0.94 mW; setup +3.1 ps top (missed, 60), +231.5 ps slice; top router markers 4 (missed, none) | sign-off, checks/clock_tree, layout check |
 
 ## What is closed and what is open
 
@@ -94,48 +92,46 @@ only the nets it changes; 22 scan chains restitched by clock leaf after
 the tree, with gated scan outputs and chain heads near the clock mean; the
 top's `clk` distribution built for the strip; spare sets at both levels
 within 25 um of every register; the change stage for metal-only changes,
-tried at both levels; sign-off of both levels in one clean run; the
-release and the hand-off folder, whose timing views agree with flat timing
-within a few ps in every port group; CI.
+tried at both levels on release 1.2; sign-off of both levels in one clean
+run; the release and the hand-off folder, whose timing views agree with
+flat timing within a few ps in every port group; CI.
 
 Open:
 
-- Setup at SS at the top is +10.5 ps, against release 1.1's +75.8 ps and
-  the release's own target of 60 ps (sign-off passes). The worst path runs
-  from `m_axis_tready` to the decision buffer's clock gate copies, as in
-  release 1.1, and now carries a hold buffer at the port (30 ps) and a
-  66-load repair buffer whose 106 ps slew costs the next gate 145 ps. The
-  spares changed the strip's placement, and the ECO's hold repair put the
-  buffer on the port. No fix was tried in this release.
-- The clock slew rose by 5.1% in the slice (35.5 ps at `taps[11]`, the
-  south edge's tap registers) and by 5.9% at the top (34.2 ps), where the
-  spare flops joined the leaves; the top's port skew rose from 7.4 to
-  11.0 ps in the functional mode, and its worst slew by 2.8% (244.3 ps at
-  the same 66-load net). Each is within its limit, above the release's 2%
-  target, and untried.
-- The top's ECO leaves one short marker on M2 between two nets that it
-  routed (`net2525`, `_24098_`), in the register file's cluster of flops
-  and hold buffers. Three attempts did not clear it: five rounds of twenty
-  iterations on the kept nets beside it, routing the marker's own nets
-  again (in the release), and routing again every net with a pin within
-  2 um (a scratch run, not kept). Sign-off's `routing`, `drc` and `lvs`
-  find no fault there. The slice's ECO, which had kept 50 markers of the
-  tree's double-spacing rule, ends with none since the rule is taken off
-  before its routing.
-- The slices' feeds leave `u_slice2`'s registers 26.4 ps after the top's
-  mean at SS and `u_slice3`'s 24.8 ps before it (flat, all paths pass).
-  The slice's mean taken from its own sign-off reads 18 to 25 ps later
-  than its registers timed flat, which was not traced.
+- Setup at SS at the top is +3.1 ps, against release 1.2's own target of
+  60 ps (release 1.1 +75.8, release 1.2 +10.5; sign-off passes). The worst
+  path runs from `m_axis_tready` to the decision buffer's clock gate
+  copies through a port hold buffer (30 ps) and a 66-load repair buffer
+  whose 105 ps slew costs the next gate 132 ps. No fix was tried.
+- The top's ECO leaves four router markers between nets that it routed
+  (`_03368_`, `_03372_`, `_10445_`, `_14472_`, `net1462`, `net1485`,
+  `net2676`, `net2683`). Sign-off's `routing`, `drc` and `lvs` find no
+  fault there. Release 1.2 kept one after three attempts.
+- Against release 1.2, the top's port skew rose from 11.0 to 15.1 ps, the
+  spread of its `clk` registers from 31.9 to 39.4 ps and its hold buffers
+  from 562 to 650, all within their limits. The slice's clock slew stays
+  5.1% above release 1.1's (35.5 ps).
+- Two control mutants of the top survive the top-level bench: a constant
+  inverted in `march_c.v`'s memory enable at the end of a march (line 64),
+  and one in the packer's `tail_valid` clear (`packer.v` line 198). Both
+  survived in release 1.2 as well, and the top-level bench was not
+  changed in this release.
+- The slices' feeds leave `u_slice2`'s registers later than the top's mean
+  at SS and `u_slice3`'s earlier (flat, all paths pass); the slice's mean
+  taken from its own sign-off reads 18 to 25 ps later than its registers
+  timed flat, which was not traced.
 - The flow's two-corner session drops the FF arc of RVT XOR2, XNOR2 and
   HAxp5 cells, and reads those paths up to 5.8 ps better than sign-off at
-  FF; the top's ECO margin (11 ps) covers it rather than removing it. The
-  spares' XOR2 and XNOR2 are LVT, whose arcs both corners carry.
+  FF; the top's ECO margin (11 ps) covers it rather than removing it.
 - The change stage's comparison is proved only where it matches nets; its
   patch is checked by 512 random patterns before it is applied, and the
-  change's `equiv` is the proof. The top trial's patch reached 72 um from
-  one spare to its farthest pin.
-- The block's views against flat timing are in doc/integration.rst; the
-  residuals at SS of release 1.0.2 were not traced.
+  change's `equiv` is the proof. Its trials, eco/trial_slice and
+  eco/trial_top, run at commit b067187 on release 1.2's databases and were
+  not run on release 1.3 (trial_top's patch is written against release
+  1.2's control slave).
+- The BIST timing that the documents give (`DONE` 2,569 `clk` cycles
+  after the START handshake) was measured in an RTL simulation of bench
+  `bist` with a monitor that is not committed.
 
 ## Releases
 
@@ -146,8 +142,9 @@ Open:
 | 1.0.2 | ec78387 | G | the block's views timed flat from both levels, within 4.5 ps in every port group, scan ports included |
 | 1.1 | b119d45 | H | the top's `clk` distribution built for the strip (spread 25.3 ps), hold repair correlated with sign-off (+9.7 ps), 538 hold buffers, top clock and combinational power 2.79 mW |
 | 1.2 | 12dbc30 | I | spare sets at both levels for metal-only changes (every register within 23.3 um of a set), ECO routing without the tree's double-spacing rule; the change stage, tried at both levels, in later commits |
+| 1.3 | 9d2a2d0 | J | control-port writes only at their handshake, TAP writes kept through an LMS step, per-instance IR from a flat solution of both grids, ECO without open nets |
 
-The records of runs D, F, G, H and I are in runs/. An earlier release is rebuilt
+The records of runs D, F, G, H, I and J are in runs/. An earlier release is rebuilt
 from a clean checkout of its commit with `make signoff`, with the sign-off
 command and the tools below installed, and `make handoff` then builds its
 hand-off folder. `build/` belongs to the checkout, so a rebuild must not
