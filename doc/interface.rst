@@ -172,7 +172,7 @@ Each chain stays in one clock domain and runs from ``scan_in[n]`` to
      - slice s (``u_slice0`` to ``u_slice3``), four chains of its own
      - ``clk``
    * - 16 to 20
-     - the top's ``clk`` flops, about 720 a chain
+     - the top's ``clk`` flops, about 725 a chain
      - ``clk``
    * - 21
      - the top's ``ctrl_clk`` flops
