@@ -14,48 +14,6 @@ read_flow_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 
-# clock latency of every register at the slow corner, in ps, by clock and flat pin name
-proc register_latencies {} {
-    set result {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            dict set result $clock [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners SS]]
-        }
-    }
-    return $result
-}
-
-proc clock_means {latencies} {
-    set means {}
-    dict for {clock pins} $latencies {
-        set times [dict values $pins]
-        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    }
-    return $means
-}
-
-# the clock pins of the registers behind each group's input ports and ahead of its output ports
-proc port_register_pins {patterns} {
-    global block
-    set pins {}
-    foreach port [get_ports $patterns] {
-        if {[get_property $port direction] eq "input"} {
-            set found [get_fanout -from $port -endpoints_only -flat]
-        } else {
-            set found [get_fanin -to $port -startpoints_only -flat]
-        }
-        foreach pin $found {
-            set name [string map {\\ {}} [get_full_name $pin]]
-            set inst_name [file dirname $name]
-            set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
-            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
-                dict set pins $inst_name/CLK 1
-            }
-        }
-    }
-    return [dict keys $pins]
-}
-
 # each port group's mean register latency against the mean of its clock's registers
 proc port_group_arrivals {} {
     global port_registers
@@ -110,10 +68,6 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-proc location_of {inst} {
-    set box [$inst getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
 # In func, scan_in keeps its input delay, so the first flop of a chain is a port register and sign-off holds
 # its clock to the mean like any other. The walk's cut may land on a late leaf (a head 65 ps late failed
@@ -269,9 +223,9 @@ detailed_placement
 estimate_parasitics -placement
 set heads_after [chain_head_offsets $new_chains]
 
-repair_timing -setup -repair_tns 100
+repair_setup $setup_margin
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement -verbose
@@ -295,6 +249,7 @@ set report [open $build/4_cts.rpt w]
 puts $report "$level after the clock tree, propagated clocks, scan_en and test_mode free, 5% derate"
 puts $report ""
 puts $report "setup SS  [corner_slack SS max]"
+puts $report [format "setup SS  %.1f ps in the functional mode" [functional_setup]]
 puts $report "setup FF  [corner_slack FF max]"
 puts $report "hold  SS  [corner_slack SS min]"
 puts $report "hold  FF  [corner_slack FF min]"

@@ -26,20 +26,21 @@ proc worst_slack_at {corner delay} {
     set slacks [lmap end [find_timing_paths -scenes $corner -path_delay $delay] { $end slack }]
     return [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]
 }
-set before [list [worst_slack_at SS max] [worst_slack_at FF min]]
+set before [list [functional_setup] [worst_slack_at FF min]]
 puts [format "at global route: setup SS %.1f ps, hold FF %.1f ps" {*}$before]
 
 # repair on the routed estimate, with room for what detailed routing costs hold
-if {[lindex $before 0] < 0 || [lindex $before 1] < $routing_hold_margin || [sta::max_slew_violation_count] > 0} {
+if {[lindex $before 0] < $setup_margin || [lindex $before 1] < $routing_hold_margin ||
+    [sta::max_slew_violation_count] > 0} {
     global_route -start_incremental
     repair_design {*}$repair_design_args
-    repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $routing_hold_margin
+    repair_setup $setup_margin
+    repair_hold $routing_hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
     estimate_parasitics -global_routing
-    puts [format "after repair: setup SS %.1f ps, hold FF %.1f ps" [worst_slack_at SS max] [worst_slack_at FF min]]
+    puts [format "after repair: setup SS %.1f ps, hold FF %.1f ps" [functional_setup] [worst_slack_at FF min]]
 }
 write_db $global_route_db
 
@@ -58,6 +59,7 @@ set report [open $build/5_1_grt.rpt w]
 puts $report "$level at global route, parasitics from the routing estimate, scan_en and test_mode free"
 puts $report ""
 puts $report "setup SS  [corner_slack SS max]"
+puts $report [format "setup SS  %.1f ps in the functional mode" [functional_setup]]
 puts $report "hold  FF  [corner_slack FF min]"
 puts $report ""
 puts $report [join $congestion "\n"]

@@ -53,6 +53,8 @@ switch $level {
         set routing_hold_margin 10
         # the flow and sign-off agreed within 0.1 ps at the slice's 200 worst hold endpoints in release 1.0.2
         set eco_hold_margin 5
+        set setup_margin 0.0
+        set port_trim_threshold {}
         set repair_design_args {}
         set port_groups {samples smp_* taps tap_* decisions dec_* bist bist_*}
     }
@@ -75,6 +77,13 @@ switch $level {
         # XOR2, XNOR2 and HAxp5 cells that the SS view lacks, and reads their paths up to 5.8 ps better than
         # sign-off at FF, so the eco repairs to 5 ps plus that.
         set eco_hold_margin 11
+        # setup at SS that every repair after the clock tree keeps in the functional mode, the release's target
+        set setup_margin 60.0
+        # The ECO sizes the leaves whose port registers are further than this from their clock's mean, and
+        # moves a register still further to a leaf close by.
+        set port_trim_threshold 5.0
+        set port_trim_reach 12.0
+        set port_trim_leaf_moves 3
         # The tap buses cross three slices from the LMS on a single buffer, and some select nets drive 40
         # loads; both read under the slew limit on the placement estimate and over it once routed.
         set repair_design_args {-slew_margin 20 -max_wire_length 160}
@@ -252,7 +261,9 @@ set eco_route_iterations 5
 # report; twenty more iterations on the crowded nets cleared them. Markers left after the last round are
 # reported in the ECO's report and by the layout check.
 set eco_route_last_iterations 10
-set eco_route_attempts 3
+set eco_route_attempts 4
+# Markers left in the final database are held to release 1.2's one marker at the top. The target is none.
+set router_marker_max 1
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 # checkpoints
@@ -376,6 +387,98 @@ proc load_checkpoint_corners {db} {
     read_db $db
     set_dont_use $dont_use
     source $platform/setRC.tcl
+}
+
+# clock latency of every register at the slow corner, in ps, by clock and flat pin name
+proc register_latencies {} {
+    set result {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set result $clock [string map {\\ {}} [get_full_name $pin]] [sta::time_sta_ui [dict get $corners SS]]
+        }
+    }
+    return $result
+}
+
+proc clock_means {latencies} {
+    set means {}
+    dict for {clock pins} $latencies {
+        set times [dict values $pins]
+        dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# the clock pins of the registers behind each group's input ports and ahead of its output ports
+proc port_register_pins {patterns} {
+    global block
+    set pins {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            set found [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set found [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $found {
+            set name [string map {\\ {}} [get_full_name $pin]]
+            set inst_name [file dirname $name]
+            set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+                dict set pins $inst_name/CLK 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# Setup is repaired in the functional mode, as sign-off times it. The flow keeps scan_en and test_mode free
+# for hold, and the test paths that this adds are never timed at 800 MHz.
+proc functional_setup {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set slacks [lmap end [find_timing_paths -scenes SS -path_delay max] { $end slack }]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    return [sta::time_sta_ui [tcl::mathfunc::min {*}$slacks]]
+}
+
+proc repair_setup {margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    repair_timing -setup -setup_margin $margin -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+}
+
+# A hold buffer between a top port and the buffer behind its pin delays every path of the port. Release
+# 1.3 had one on m_axis_tready, ahead of the decision buffer's clock-gate enables. The nets between a port
+# and its buffer are kept out of the repair, so that hold is repaired behind the buffer, on the loads that
+# need it. Scan ports meet their chain's flop or gate directly and are repaired as before.
+proc repair_hold {margin} {
+    global level
+    set port_nets {}
+    if {$level eq "parakeet_mlse"} {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+            if {[llength $cells] && [llength [lsearch -all -inline -not -glob $cells BUF*]] == 0} {
+                lappend port_nets [get_nets [$net getName]]
+            }
+        }
+        set_dont_touch $port_nets
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[llength $port_nets]} {
+        unset_dont_touch $port_nets
+    }
 }
 
 proc load_checkpoint {db {corner SS}} {

@@ -627,13 +627,7 @@ set spread_after [register_spread]
 set balance_note "[llength $trunk_delays] delay buffers at the root, $leaf_delays at leaves, [llength $control_delays] at ctrl_clk"
 
 # The copied gates are clocked a stage ahead of their registers, and the decision buffer's enable comes
-# from m_axis_tready, whose budget leaves 590 ps. Setup is repaired here to the floor in functional mode,
-# as sign-off times it, because the later repairs stop at zero and the flow's free test pins add paths
-# that sign-off never times.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $slice_setup_floor -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# from m_axis_tready, whose budget leaves 590 ps.
+repair_setup $setup_margin
 detailed_placement
 estimate_parasitics -placement
