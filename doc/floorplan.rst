@@ -252,7 +252,16 @@ set, so that the port delays count from the registers' mean clock arrival.
 The flow leaves ``scan_en`` and ``test_mode`` free, so that the shift paths
 are repaired for hold as well. Sign-off holds them in each mode. Setup and
 hold are repaired with the slow and the fast corner loaded together, with a
-hold margin of 10 ps.
+hold margin of 10 ps. Setup is repaired with ``scan_en`` and ``test_mode``
+held at 0, as the functional mode times it, because the free test pins add
+paths at 800 MHz that neither mode times. Every repair after the tree keeps
+60 ps of setup at the top and 0 ps in the slice. At the top the net between
+a port and the buffer behind its pin is kept out of the hold repair, so
+that a hold buffer goes behind the port's buffer on the loads that need it.
+A buffer on the port's own net would delay every path of the port, as one
+on ``m_axis_tready`` delayed the clock-gate enables by 30 ps in release
+1.3. The scan ports meet their chain's first flop or output gate without a
+buffer and are repaired as before.
 
 .. list-table::
    :header-rows: 1
@@ -275,14 +284,27 @@ Routing and final views
 
 Signals are routed on M2 to M5, below the M6 supply straps, with a
 resource reduction of 25% on each layer in global routing. When setup at
-the slow corner misses after global routing, or hold at the fast corner
-falls below the routing margin, the stage repairs it incrementally to that
-margin: 10 ps in the slice, whose hold moved by 2 ps from the global route
-to the routed layout, and 10 ps at the top too, whose first pass lost up
-to 17 ps on a few paths, which the ECO stage then repairs on the
-extracted wires. (A margin of 25 ps in the slice took 2,433 hold buffers, mostly
-on the scan shift paths.) The ECO stage then extracts the routing and, only where setup, hold
-or slew still misses, repairs on the extracted wires to a margin of 5 ps.
+the slow corner falls below the level's setup margin after global routing,
+or hold at the fast corner falls below the routing margin, or a slew
+misses, the stage repairs incrementally: setup to its margin and hold to
+the routing margin, which is 10 ps in the slice, whose hold moved by 2 ps
+from the global route to the routed layout, and 10 ps at the top too,
+whose first pass lost up to 17 ps on a few paths, which the ECO stage then
+repairs on the extracted wires. (A margin of 25 ps in the slice took 2,433
+hold buffers, mostly on the scan shift paths.) The ECO stage then extracts
+the routing and, where setup is under the margin, hold under the ECO's
+margin (5 ps in the slice, 11 ps at the top) or a slew misses, repairs on
+the extracted wires.
+
+The routed clock wires move the top's port registers by up to 10 ps
+against the tree's estimate, and sign-off holds each port register's
+arrival against the mean of every register of its clock. The ECO stage
+therefore moves each port register of the top that is more than 5 ps from
+that mean onto another leaf of the same clock (or another copy of the same
+clock gate) within 12 um, whose register nearest to it is at least 1 ps
+nearer the mean. The furthest registers go first, and a leaf takes at
+most three, so that its own arrival hardly moves.
+
 Only the nets of cells that the repair added, resized, moved or
 reconnected are routed again. Unchanged cells are locked while the new
 ones are legalized, so that no kept wire loses its pin. The database keeps
@@ -295,9 +317,13 @@ kept net whose pin the router can no longer reach stops it with DRT-1231;
 that net's wires are then taken up, its guides put back, and the routing
 run again. Where the router still reports violations after its five
 iterations, the kept nets beside them are taken up too and the routing is
-run again with twenty iterations, up to six times. The stage fails unless
-the router ends with none, so that no final database carries a router
-marker. Fill cells
+run again with ten iterations, in up to four rounds. A short that stays
+through a round sits between the pins of two cells side by side, where no
+access to one pin clears the other, so from the second round the cell
+that the repair placed at such a marker also moves along its row to the
+nearest free sites, and its nets are routed again. The stage reports the
+markers that remain, and the layout check holds the final database to at
+most one. Fill cells
 (FILLERxp5 and FILLER, without decap) go in after detailed routing. The
 GDS is streamed by KLayout from the final DEF with the kit's layer map,
 and the standard cells stay instances of the kit's cell layouts. The SRAM

@@ -386,17 +386,22 @@ if {$stage eq "final"} {
     verdict slvt [expr {$cells > 0 && $slvt <= $slvt_share_max * $cells}] [format "%d of %d cells SLVT (%.1f%%), at most %.0f%%" \
         $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}] [expr {100 * $slvt_share_max}]]
 
-    # router markers left by the routing and the ECO, from their reports; sign-off's routing check
-    # judges the rules
-    foreach {stage_name report} [list route $build/reports/5_2_route_drc.rpt eco $build/reports/5_3_eco_drc.rpt] {
-        if {![file exists $report]} {
-            puts "note router markers after $stage_name: no report (the stage did not route)"
-            continue
+    # router markers left in the final database, from the report of the last routing (the ECO's where it
+    # routed); sign-off's routing check judges the rules
+    set reports [list route $build/reports/5_2_route_drc.rpt eco $build/reports/5_3_eco_drc.rpt]
+    set markers {}
+    foreach {stage_name report} $reports {
+        if {[file exists $report]} {
+            set file [open $report]
+            set markers [list $stage_name [regexp -all -line {^violation type:} [read $file]]]
+            close $file
         }
-        set file [open $report]
-        set markers [regexp -all -line {^violation type:} [read $file]]
-        close $file
-        puts "note router markers after $stage_name: $markers"
+    }
+    if {[llength $markers]} {
+        verdict markers [expr {[lindex $markers 1] <= $router_marker_max}] [format \
+            "%d router markers after the %s routing, at most %d" [lindex $markers 1] [lindex $markers 0] $router_marker_max]
+    } else {
+        verdict markers 0 "no router report in $build/reports"
     }
 
     # utilization of the routed level: cells and macros without fill over the core

@@ -18,6 +18,10 @@ TOP := parakeet_mlse
 INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 SLICE_CLOCK := clk
 
+# worst setup allowed in ps, at every corner and mode: release 1.2's figure at the top
+SETUP_FLOOR_$(TOP) ?= 10.5
+SETUP_FLOOR_$(SLICE) ?= 0
+
 resolve = $(if $(filter /%,$(1)),$(1),$(ROOT)/$(1))
 netlist = $(call resolve,$(1))/layout/final.v
 spef = $(call resolve,$(1))/parasitics/$(2).spef
@@ -32,7 +36,7 @@ TOP_PARASITICS = $(call spef,$(TOP_OUT),$(1)) $(foreach instance,$(INSTANCES),$(
 # run report, design, corner, mode, sdc, netlists, parasitics. Leaves the exit status in $$status.
 define run
 	mkdir -p $(dir $(1)); \
-	cd $(ROOT) && BLOCK_CLOCKS=$(SLICE_CLOCK) DESIGN=$(strip $(2)) CORNER=$(strip $(3)) MODE=$(strip $(4)) SDC=$(strip $(5)) \
+	cd $(ROOT) && BLOCK_CLOCKS=$(SLICE_CLOCK) SETUP_FLOOR=$(SETUP_FLOOR_$(strip $(2))) DESIGN=$(strip $(2)) CORNER=$(strip $(3)) MODE=$(strip $(4)) SDC=$(strip $(5)) \
 	    NETLISTS="$(strip $(6))" PARASITICS="$(strip $(7))" REPORT=$(1).rpt \
 	    timeout $(TIME_LIMIT) $(STA) checks/flat_timing/flat_timing.tcl > $(1).log 2>&1; \
 	status=$$?; \
@@ -54,7 +58,8 @@ endef
 
 SLICE_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),slice-$(corner)-$(mode)))
 TOP_RUNS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),top-$(corner)-$(mode)))
-BAD_RUNS := bad-net bad-instance bad-link bad-cell bad-unparsed bad-syntax bad-missing bad-slack bad-unconstrained
+BAD_RUNS := bad-net bad-instance bad-link bad-cell bad-unparsed bad-syntax bad-missing bad-slack bad-floor \
+	bad-unconstrained
 
 .PHONY: all slice top bad clean $(BAD_RUNS)
 
@@ -144,6 +149,12 @@ bad-slack:
 	@sed -E 's/^(create_clock .*-period )1250 /\1600 /' $(call sdc,$(SLICE),func) > $(BAD)/fast_clock.sdc
 	@grep -q -- '-period 600 ' $(BAD)/fast_clock.sdc
 	$(call expect_failure,slack,1,[0-9]+ setup endpoints fail,$(SLICE),$(BAD)/fast_clock.sdc, \
+		$(SLICE_NETLISTS),$(SLICE_SPEF_TT))
+
+# a setup floor above the slice's slack
+bad-floor: SETUP_FLOOR_$(SLICE) := 1000
+bad-floor:
+	$(call expect_failure,floor,1,setup WNS [+0-9.]+ ps is under the floor of 1000 ps,$(SLICE),$(call sdc,$(SLICE),func), \
 		$(SLICE_NETLISTS),$(SLICE_SPEF_TT))
 
 # the output delays left out

@@ -6,6 +6,7 @@ set netlists $::env(NETLISTS)
 set parasitics $::env(PARASITICS)
 set report_file $::env(REPORT)
 set block_clocks [expr {[info exists ::env(BLOCK_CLOCKS)] ? $::env(BLOCK_CLOCKS) : ""}]
+set setup_floor [expr {[info exists ::env(SETUP_FLOOR)] ? $::env(SETUP_FLOOR) : 0.0}]
 set name "flat $design $corner $mode"
 
 set ::env(LEVEL) $design
@@ -228,6 +229,9 @@ foreach delay {max min} {
     } elseif {[dict get $failing $delay]} {
         problem "[dict get $failing $delay] [expr {$delay eq "max" ? "setup" : "hold"}] endpoints fail"
     }
+}
+if {[dict get $worst max] ne "" && [sta::time_sta_ui [dict get $worst max]] < $setup_floor} {
+    problem "setup WNS [ps [dict get $worst max]] ps is under the floor of $setup_floor ps"
 }
 
 # slack by port group, from its input ports and to its output ports. The figures are reported only and
