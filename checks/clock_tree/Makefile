@@ -13,7 +13,11 @@ SLICE_VIEWS ?= build/mlse_slice
 # spread of the top's clk registers at SS, in ps
 LIMIT ?= 50
 
-CORNERS := SS FF
+# port skew of the top's registers at every corner, in ps. The target is reported, not held.
+PORT_LIMIT ?= 11.0
+PORT_TARGET ?= 7.55
+
+CORNERS := SS TT FF
 JOBS ?= 4
 TIME_LIMIT ?= 1800
 STA := sta -no_init -no_splash -threads 1 -exit
@@ -50,7 +54,7 @@ endef
 SESSIONS = $(BUILD)/sessions
 SESSION_RUNS := $(foreach corner,$(CORNERS),flat-$(corner) view-$(corner) slice-$(corner))
 
-.PHONY: report sessions bad bad-limit bad-missing bad-instance bad-view clean
+.PHONY: report sessions bad bad-limit bad-port bad-missing bad-instance bad-view clean
 
 report:
 	@rm -rf $(SESSIONS)
@@ -58,7 +62,8 @@ report:
 	$(PYTHON) clock_tree.py --sessions $(SESSIONS) --top $(TOP) --slice $(SLICE) \
 	    --top-def $(call resolve,$(TOP_OUT))/layout/final.def --top-netlist $(call netlist,$(TOP_OUT)) \
 	    --slice-def $(call resolve,$(SLICE_OUT))/layout/final.def --slice-netlist $(call netlist,$(SLICE_OUT)) \
-	    $(addprefix --lef ,$(LEFS)) $(addprefix --sram ,$(TOP_SRAMS)) --limit $(LIMIT) --build $(BUILD)
+	    $(addprefix --lef ,$(LEFS)) $(addprefix --sram ,$(TOP_SRAMS)) --limit $(LIMIT) \
+	    --port-limit $(PORT_LIMIT) --port-target $(PORT_TARGET) --build $(BUILD)
 
 sessions: $(SESSION_RUNS)
 
@@ -87,11 +92,16 @@ define expect_failure
 	echo "bad $(1): failed as expected"
 endef
 
-bad: bad-limit bad-missing bad-instance bad-view
+bad: bad-limit bad-port bad-missing bad-instance bad-view
 
 # a limit below the measured spread
 bad-limit:
-	$(call expect_failure,limit,1,^clock_tree: FAIL \(spread SS [0-9.]+ ps over the limit of 10.0 ps\)$$,LIMIT=10)
+	$(call expect_failure,limit,1,^clock_tree: FAIL \(spread SS [0-9.]+ ps over the limit of 10.0 ps(; .*)?\)$$,LIMIT=10)
+
+# a port skew limit below every corner's
+bad-port:
+	$(call expect_failure,port,1,^clock_tree: FAIL \((.*; )?port skew (SS|TT|FF) (clk|ctrl_clk) [0-9.]+ ps over the limit of 1.0 ps( and [0-9]+ more)?\)$$,\
+		PORT_LIMIT=1)
 
 # a copy of the top's folder without its SS parasitics
 bad-missing:

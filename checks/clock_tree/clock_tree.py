@@ -10,9 +10,10 @@ from collections import Counter, defaultdict
 
 import picture
 
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 SESSIONS = ("flat", "view", "slice")
-SINK_COLUMNS = ("kind", "clock", "block", "pin", "cell", "early_ps", "late_ps")
+SINK_COLUMNS = ("kind", "clock", "block", "pin", "cell", "early_ps", "late_ps", "port")
+PORT_CLOCKS = ("clk", "ctrl_clk")
 SCAN_PIN = "SI"
 
 CLASSES = (
@@ -85,6 +86,9 @@ def read_session(directory, session, corner):
                 record["late_ps"] = float(record["late_ps"])
             except ValueError:
                 raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}") from None
+            if record["port"] not in ("0", "1"):
+                raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}")
+            record["port"] = record["port"] == "1"
             record["arrival_ps"] = (record["early_ps"] + record["late_ps"]) / 2
             rows.append(record)
     if len(rows) != written:
@@ -408,6 +412,12 @@ def hold_buffers(netlist, top, slice_netlist, slice_module, lefs, sram_cells):
 
 # report
 
+def port_skew(rows, mean):
+    worst = max(rows, key=lambda row: abs(row["arrival_ps"] - mean))
+    return {"count": len(rows), "mean": mean, "register": worst["pin"].rsplit("/", 1)[0],
+            "offset": worst["arrival_ps"] - mean}
+
+
 def format_stats(stats):
     if stats is None:
         return "none"
@@ -427,6 +437,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--sram", action="append", default=[])
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--port-limit", type=float, required=True)
+    parser.add_argument("--port-target", type=float, required=True)
     parser.add_argument("--build", required=True)
     arguments = parser.parse_args()
     try:
@@ -461,6 +473,19 @@ def report(arguments):
             raise CheckError("the corners count different top clk registers")
     stats = {key: statistics([row["arrival_ps"] for row in rows]) for key, rows in groups.items()}
     top_mean = {corner: stats["clk", corner]["mean"] for corner in CORNERS}
+
+    # port registers, flat
+    ports = {}
+    for clock in PORT_CLOCKS:
+        for corner in CORNERS:
+            rows = [row for row in groups[clock, corner] if row["port"]]
+            if not rows:
+                raise CheckError(f"flat {corner} session: no top {clock} port register")
+            ports[clock, corner] = port_skew(rows, stats[clock, corner]["mean"])
+            if ports[clock, corner]["count"] != ports[clock, CORNERS[0]]["count"]:
+                raise CheckError(f"the corners count different top {clock} port registers")
+    port_misses = sorted(((abs(skew["offset"]), corner, clock) for (clock, corner), skew in ports.items()
+                          if abs(skew["offset"]) > arguments.port_limit), reverse=True)
 
     # slices
     instances = sorted({row["block"] for row in sinks["flat", "SS"] if row["block"] != top})
@@ -525,11 +550,11 @@ def report(arguments):
         for row in sinks["flat", corner] + select(sinks["view", corner], "block_pin"):
             key = (row["kind"], row["block"], row["pin"])
             entry = merged.setdefault(key, {"kind": row["kind"], "clock": row["clock"], "block": row["block"],
-                                            "pin": row["pin"], "cell": row["cell"]})
+                                            "pin": row["pin"], "cell": row["cell"], "port": row["port"]})
             entry[corner] = row
     with open(sinks_path, "w", newline="") as file:
         writer = csv.writer(file)
-        writer.writerow(["kind", "clock", "block", "pin", "cell", "x_um", "y_um"]
+        writer.writerow(["kind", "clock", "block", "pin", "cell", "port", "x_um", "y_um"]
                         + [f"{corner}_{column}_ps" for corner in CORNERS for column in ("early", "late", "arrival")])
         for key in sorted(merged):
             entry = merged[key]
@@ -546,7 +571,7 @@ def report(arguments):
                     raise CheckError(f"{entry['pin']} is a sink at one corner only")
                 times += [f"{entry[corner][column]:.2f}" for column in ("early_ps", "late_ps", "arrival_ps")]
             writer.writerow([entry["kind"], entry["clock"], entry["block"], entry["pin"], entry["cell"],
-                             "" if x is None else f"{x:.3f}", "" if y is None else f"{y:.3f}"] + times)
+                             int(entry["port"]), "" if x is None else f"{x:.3f}", "" if y is None else f"{y:.3f}"] + times)
 
     buffers_path = os.path.join(arguments.build, "hold_buffers.csv")
     with open(buffers_path, "w", newline="") as file:
@@ -574,7 +599,7 @@ def report(arguments):
     overlaps = Counter(row["class"] for row in buffers if row["also"])
     slice_groups = Counter(group for row in buffers if row["class"] == "slice" for group in row["slice_groups"])
 
-    verdict_failed = ss["spread"] > arguments.limit
+    spread_failed = ss["spread"] > arguments.limit
     lines = []
     lines.append(f"clock tree of {top}, flat, propagated, sign-off's parasitics, SDC derates")
     lines.append("")
@@ -589,12 +614,26 @@ def report(arguments):
         for corner in CORNERS:
             lines.append(f"{label:<28} {corner:<6} {format_stats(stats[key, corner])}")
     lines.append("")
-    lines.append(f"{'clock gate or SRAM pin':<52} {'cell':<18} {'SS':>7} {'FF':>7}")
+    lines.append(f"{'clock gate or SRAM pin':<52} {'cell':<18} " + " ".join(f"{corner:>7}" for corner in CORNERS))
     for key in ("gates", "srams"):
-        by_pin = {row["pin"]: row for row in groups[key, "FF"]}
+        by_pin = {corner: {row["pin"]: row for row in groups[key, corner]} for corner in CORNERS}
         for row in sorted(groups[key, "SS"], key=lambda row: row["pin"]):
-            lines.append(f"{row['pin']:<52} {row['cell']:<18} {row['arrival_ps']:7.1f} "
-                         f"{by_pin[row['pin']]['arrival_ps']:7.1f}")
+            lines.append(f"{row['pin']:<52} {row['cell']:<18} "
+                         + " ".join(f"{by_pin[corner][row['pin']]['arrival_ps']:7.1f}" for corner in CORNERS))
+    lines.append("")
+    lines.append("Port registers. A top register is a port register when a timed path from an input port ends at")
+    lines.append("it, or a path through combinational logic only leads from it to an output port with an output")
+    lines.append("delay. Paths under set_max_delay (the reset pins) are left out, and clock ports and ports without")
+    lines.append("a delay start none. The offset is the worst port register's arrival less the mean of all the top's")
+    lines.append("registers of its clock at that corner, the mean that sign-off's port skew takes.")
+    lines.append(f"Limit at every corner {arguments.port_limit:.1f} ps, target {arguments.port_target:.2f} ps.")
+    lines.append(f"{'clock':<9} {'corner':<6} {'count':>5} {'mean':>7}  {'worst register':<44} {'offset':>7}")
+    for clock in PORT_CLOCKS:
+        for corner in CORNERS:
+            skew = ports[clock, corner]
+            mark = "  over the limit" if abs(skew["offset"]) > arguments.port_limit else ""
+            lines.append(f"{clock:<9} {corner:<6} {skew['count']:5d} {skew['mean']:7.1f}  {skew['register']:<44} "
+                         f"{skew['offset']:+7.1f}{mark}")
     lines.append("")
     lines.append("Slices. The pin arrival is taken from the top with the slice's timing view, as the hierarchical")
     lines.append("flow sees it. The flat figures are the first cells behind the pin (root) and the slice's registers.")
@@ -638,17 +677,25 @@ def report(arguments):
     offsets_ff = " ".join(f"{row['instance']} {row['flat_offset']:+.1f}" for row in slice_rows
                           if row["corner"] == "FF")
     hold_line = "clock_tree: hold buffers " + ", ".join(f"{name} {counts.get(name, 0)}" for name, _ in CLASSES)
-    if verdict_failed:
-        verdict = f"clock_tree: FAIL (spread SS {ss['spread']:.1f} ps over the limit of {arguments.limit:.1f} ps)"
-    else:
-        verdict = "clock_tree: PASS"
+    port_line = "clock_tree: port skew " + "; ".join(
+        f"{clock} " + ", ".join(f"{corner} {abs(ports[clock, corner]['offset']):.1f}" for corner in CORNERS)
+        + f" ps ({ports[clock, 'SS']['count']} registers, worst at SS {ports[clock, 'SS']['register']})"
+        for clock in PORT_CLOCKS) + f", limit {arguments.port_limit:.1f} ps, target {arguments.port_target:.2f} ps"
+    misses = []
+    if spread_failed:
+        misses.append(f"spread SS {ss['spread']:.1f} ps over the limit of {arguments.limit:.1f} ps")
+    if port_misses:
+        skew, corner, clock = port_misses[0]
+        more = f" and {len(port_misses) - 1} more" if len(port_misses) > 1 else ""
+        misses.append(f"port skew {corner} {clock} {skew:.1f} ps over the limit of {arguments.port_limit:.1f} ps{more}")
+    verdict = f"clock_tree: FAIL ({'; '.join(misses)})" if misses else "clock_tree: PASS"
     output = [summary, f"clock_tree: slice registers against the top mean, SS {offsets}",
-              f"clock_tree: slice registers against the top mean, FF {offsets_ff}", hold_line,
+              f"clock_tree: slice registers against the top mean, FF {offsets_ff}", port_line, hold_line,
               f"clock_tree: report {os.path.join(arguments.build, 'clock_tree.rpt')}, picture {picture_path}", verdict]
     with open(os.path.join(arguments.build, "clock_tree.rpt"), "w") as file:
         file.write("\n".join(lines + output) + "\n")
     print("\n".join(output))
-    return 1 if verdict_failed else 0
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

@@ -94,6 +94,28 @@ proc arrival {pin} {
     return [list $early $late]
 }
 
+# port registers
+# Ports without a delay and ports held by case analysis start or end no timed path. The reset pins' paths
+# stand under set_max_delay -ignore_clock_latency, which leaves the clock latency out, so they are passed over.
+set port_cells {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 10000000] {
+    if {[$end is_check] && ![$end is_path_delay]} {
+        dict set port_cells [get_full_name [[[$end target_clk_path] pin] instance]] 1
+    }
+}
+set outputs {}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000] {
+    if {[$end is_output_delay]} {
+        lappend outputs [$end pin]
+    }
+}
+if {![dict size $port_cells] || ![llength $outputs]} {
+    stop 1 "[dict size $port_cells] registers end a path from an input port, [llength $outputs] output ports have a delay"
+}
+foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    dict set port_cells [get_full_name [$pin instance]] 1
+}
+
 # all_registers leaves out the clock gates, and a block read as its timing view may have no register
 set rows {}
 set unclocked {}
@@ -129,7 +151,8 @@ foreach pin [lsort -unique [concat [all_registers -clock_pins] $extra]] {
         lappend unclocked "[get_full_name $pin] (no arrival)"
         continue
     }
-    lappend rows [list $kind [get_full_name $clocks] [block_of $pin] [get_full_name $pin] $cell {*}$times]
+    set port [expr {$kind eq "register" && [dict exists $port_cells [get_full_name [$pin instance]]]}]
+    lappend rows [list $kind [get_full_name $clocks] [block_of $pin] [get_full_name $pin] $cell {*}$times $port]
 }
 if {[llength $unclocked]} {
     problem "[llength $unclocked] clock pins without exactly one clock, e.g. [lindex $unclocked 0]"
@@ -156,7 +179,7 @@ foreach pin $roots {
         continue
     }
     lappend rows [list root [get_full_name $clocks] [block_of $pin] [get_full_name $pin] \
-        [get_property [$pin instance] ref_name] {*}$times]
+        [get_property [$pin instance] ref_name] {*}$times 0]
 }
 
 set half_period {}
@@ -174,11 +197,11 @@ if {$inverted} {
 }
 
 set file [open $sinks_file w]
-puts $file "kind,clock,block,pin,cell,early_ps,late_ps"
+puts $file "kind,clock,block,pin,cell,early_ps,late_ps,port"
 foreach row [lsort -dictionary -index 3 $rows] {
-    lassign $row kind clock block pin cell early late
+    lassign $row kind clock block pin cell early late port
     set pin [string map {\\ {}} $pin]
-    puts $file [join [list $kind $clock $block $pin $cell [format %.2f $early] [format %.2f $late]] ,]
+    puts $file [join [list $kind $clock $block $pin $cell [format %.2f $early] [format %.2f $late] $port] ,]
 }
 close $file
 
@@ -189,6 +212,9 @@ foreach row $rows {
 dict for {key count} $counts {
     puts "$name: $key $count"
 }
+set port_registers [llength [lsearch -all -exact -index 7 $rows 1]]
+puts "$name: [llength $outputs] output ports with a delay, $port_registers port registers"
+
 if {[llength $problems]} {
     stop 1 [lindex $problems end]
 }
