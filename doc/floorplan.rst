@@ -472,7 +472,12 @@ of each clock's registers, each port group's registers against their
 clock's mean and every slice feed's trial in build/parakeet_mlse/4_cts.rpt
 and its log. The spread of every ``clk`` register of the top, measured
 on sign-off's parasitics, is held to 50 ps at SS by checks/clock_tree,
-which also draws the arrivals on the strip.
+which also draws the arrivals on the strip. The same check holds every
+port register of the top within 11.0 ps of its clock's mean at SS, TT and
+FF, release 1.2's figure. A top register is a port register when a timed
+path from an input port ends at it or a path through logic alone leads
+from it to an output port with a delay. The reset pins, whose paths stand
+under ``set_max_delay``, and the ports held by case analysis start none.
 
 Power grid
 ----------

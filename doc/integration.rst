@@ -20,9 +20,12 @@ figure with run H's; the figures of this document that it moves are named
 there, and the section on metal-only changes is run I's. Release 1.3 (run
 J, runs/2026-12-26-release-1.3.rst) mends the control port's writes and
 the LMS's tap writes, and lays the top out again. Its record compares its
-sign-off figures with run I's. The power and IR figures, the scan chains
-and the BIST timing of this document are run J's, and the hand-off folder
-of release 1.3 is built from run J.
+sign-off figures with run I's. Release 1.4 (run K,
+runs/2026-12-26-release-1.4.rst) lays the top out again with the same RTL
+and slice, to regain setup and port skew, and its record compares its
+figures with run J's. The power and IR figures, the scan chains and the
+BIST timing of this document are run K's, and the hand-off folder of
+release 1.4 is built from run K.
 
 Clocks
 ------
@@ -518,7 +521,7 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run J the
+eleven macros) to the power that their Liberty views give. In run K the
 block draws 71.59 mW at TT on that workload, about 102 mA on each rail at
 0.7 V and 128 mA at 1.25 times, of which 14.31 mW in each slice. The top's
 clock tree takes 1.93 mW of it, against 3.40 mW in release 1.0.2. The SRAM
@@ -528,7 +531,7 @@ Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run J's figures.
+run K's figures.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +540,7 @@ run J's figures.
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run J, worst rail at peak power
+     - run K, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -545,7 +548,7 @@ run J's figures.
    * - top grid, from the bumps to the slice pins and the strip's cells
      - 1.9% (13.3 mV)
      - 2.375% (16.6 mV)
-     - 1.26% (8.81 mV, VDD)
+     - 1.27% (8.90 mV, VDD)
    * - both grids solved flat, at the worst slice instance
      - 2.4% (16.8 mV)
      - 3.0% (21 mV)
@@ -555,13 +558,13 @@ The top's own IR run ties the supply pins of each slice into one node, so
 the per-instance figure is taken from a flat solution of both grids, in
 which every crossing of a slice's M6 straps with the top's M7 straps keeps
 its own voltage. The sum of the two levels' worst drops is not a bound:
-on run J's VSS it read up to 2.03 mV below the flat figure (``u_slice3``).
+on run K's VSS it read up to 2.03 mV below the flat figure (``u_slice3``).
 
 Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run J stays 6.0 mV (0.86% of 0.7 V) inside the block's limit,
+instance of run K stays 6.0 mV (0.86% of 0.7 V) inside the block's limit,
 which is what the block leaves to the chip's grid if the chip's share is
 counted against the same 3%. The IR maps per rail, for the top, for the
 slice and of the flat solution, and the per-instance table come with the
@@ -570,7 +573,7 @@ hand-off.
 .. list-table::
    :header-rows: 1
 
-   * - rail, run J, at 1.25 times peak power
+   * - rail, run K, at 1.25 times peak power
      - ``u_slice0``
      - ``u_slice1``
      - ``u_slice2``
@@ -581,13 +584,13 @@ hand-off.
      - 1.92%
      - 1.71%
      - 1.64%
-     - 1.50%
+     - 1.52%
    * - VSS, flat
      - 1.88%
      - 1.48%
      - 1.62%
      - 2.14%
-     - 1.38%
+     - 1.37%
 
 Scan
 ----
@@ -605,7 +608,7 @@ domain, so no chain needs a lockup latch.
      - clock
      - location
      - flops per chain, release 1.2
-     - flops per chain, release 1.3
+     - flops per chain, releases 1.3 and 1.4
    * - 4s to 4s+3
      - ``clk``
      - slice s (``u_slice0`` to ``u_slice3``, west to east)
@@ -627,7 +630,7 @@ In scan shift ``scan_en`` and ``test_mode`` are high and the tester's
 of every clock gate, so gated registers shift as well. ``test_mode``
 bypasses the reset synchronizers, so the tester controls the internal
 resets from the reset pins. In functional operation both pins must be held
-low. The longest chain is a slice chain of 761 flops in both releases, so a
+low. The longest chain is a slice chain of 761 flops in each release, so a
 full load takes 761 shift cycles, 7.6 us at 100 MHz. Each stage inverts, so a chain of N flops returns its input
 on ``scan_out`` N clocks later, inverted when N is odd. The chain order,
 with the inversion of every flop, comes with the netlist in the
@@ -636,7 +639,7 @@ scan-chain file of each level.
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
 specifies, so the scan outputs are constant in functional operation. The
 four-state reset check shows every scan output known after reset on the
-final netlists of run J, and the scan flush shifts every chain of both
+final netlists of run K, and the scan flush shifts every chain of both
 netlists.
 
 Memory BIST
@@ -664,7 +667,7 @@ begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values. ``DONE`` and the fail bits stay until
 the next START or core reset, and reading ``BIST_STATUS`` clears nothing.
 Software should poll ``DONE`` and then check that the fail bits are zero.
-In run J BIST passed in the gate-level simulation of both levels' final
+In run K BIST passed in the gate-level simulation of both levels' final
 netlists.
 
 Metal-only changes
@@ -877,8 +880,8 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-Release 1.3 was handed off from run J in the same way, on the checkout of
-its commit after its ``make signoff``. Release 1.1 was handed off from run H: on the checkout of commit b119d45
+Release 1.4 was handed off from run K in the same way, on the checkout of
+its commit after its ``make signoff``, and release 1.3 from run J. Release 1.1 was handed off from run H: on the checkout of commit b119d45
 after its ``make signoff``, every step of ``make handoff`` passed, and the
 manifest names that commit with runs/signoff.csv changed, which is the
 run's own record. Releases 1.0 (commit fcc37be, run D), 1.0.1 (commit

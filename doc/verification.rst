@@ -347,12 +347,13 @@ runs every one after both levels' sign-off runs.
      - The final netlists of the top and the slice are linked, the top's
        SPEF and each slice copy's SPEF (``read_spef -path``) are read, and
        the block is timed flat in sta in both modes at SS, TT and FF. It
-       fails on negative slack, unannotated nets, unconstrained endpoints
-       or any reading error. The slice's SRAMs get the top's 10% derate of
-       typical-only views.
+       fails on negative slack, on a worst setup of the block under
+       10.5 ps (release 1.2's figure), on unannotated nets, unconstrained
+       endpoints or any reading error. The slice's SRAMs get the top's 10%
+       derate of typical-only views.
      - a net missing from the SPEF, an unknown cell, a bad SPEF line, a
-       missing file, a 600 ps clock, output delays removed, a slice copy
-       without its SPEF, a slice that does not link
+       missing file, a 600 ps clock, a 1,000 ps setup floor, output delays
+       removed, a slice copy without its SPEF, a slice that does not link
    * - checks/ir_instances
      - A flat model of both grids (the top's final database with each
        slice instance's supply wiring and cells placed in, the slice macros
@@ -373,8 +374,9 @@ runs every one after both levels' sign-off runs.
        routing and supply layers, the feed points that the sign-off
        configurations include, scan flops; on the routed levels also the
        SLVT share (at most 25% of cells), signal wires up to the top signal
-       layer, and every scan chain against its file (connections, one
-       clock per chain, at most 761 flops, the longest slice chain).
+       layer, the router markers left by the last routing (at most one),
+       and every scan chain against its file (connections, one clock per
+       chain, at most 761 flops, the longest slice chain).
      - a pins file with two pins swapped (in CI)
 
 Continuous integration

@@ -249,3 +249,33 @@ not give yet.
      - 0
      - 0 (four router markers at the top)
      - top 3,335.9, slice 3,958.5
+   * - 2026-12-26-release-1.4.rst, run J built again
+     - ca01d2c
+     - both, ``make top-final-views``, then sign-off at both levels
+     - SIGNOFF PASS at both levels, the same figures as run J; the new checks fail on it (flat setup +3.1 ps, port skew 15.1 ps, four markers)
+     - top +3.1, slice +231.5
+     - 0
+     - top +9.9, slice +5.4
+     - 0
+     - 0 (four router markers at the top)
+     - top 3,335.9, slice 3,958.5
+   * - 2026-12-26-release-1.4.rst, trials on run J's placement
+     - working copy before 94bb43b
+     - top, clock tree to ECO
+     - ECO; flow's timer only
+     - +62.5 (functional mode, flow's timer)
+     - 0
+     - +10.4 (flow's timer)
+     - 0
+     - three router markers
+     - --
+   * - 2026-12-26-release-1.4.rst, run K (release 1.4)
+     - a2edbaa
+     - both, ``make signoff`` in a fresh clone
+     - SIGNOFF PASS at both levels; every own check passes but the layout check (three router markers)
+     - top +62.7, slice +231.5
+     - 0
+     - top +10.3, slice +5.4
+     - 0
+     - 0 (three router markers at the top)
+     - top 3,332.2, slice 3,958.5
