@@ -299,11 +299,14 @@ the extracted wires.
 The routed clock wires move the top's port registers by up to 10 ps
 against the tree's estimate, and sign-off holds each port register's
 arrival against the mean of every register of its clock. The ECO stage
-therefore moves each port register of the top that is more than 5 ps from
-that mean onto another leaf of the same clock (or another copy of the same
-clock gate) within 12 um, whose register nearest to it is at least 1 ps
-nearer the mean. The furthest registers go first, and a leaf takes at
-most three, so that its own arrival hardly moves.
+therefore sizes every leaf driver whose port registers lie more than 5 ps
+from that mean. A size change leaves the extracted wires as they are, so
+each of the tree's leaf sizes is timed on them, and the one that brings
+the leaf's port registers nearest the mean is kept. A port register still
+more than 5 ps off then moves onto another leaf of the same clock (or
+another copy of the same clock gate) within 12 um, whose register nearest
+to it is at least 1 ps nearer the mean. The furthest registers go first,
+and a leaf takes at most three, so that its own arrival hardly moves.
 
 Only the nets of cells that the repair added, resized, moved or
 reconnected are routed again. Unchanged cells are locked while the new
