@@ -160,9 +160,19 @@ of hold buffers that the ECO placed) and the kept nets ``_03474_``,
 again, and the ends of the second and third rounds moved the hold buffers
 (three, then two, one of them to the next row), yet the markers came back
 at the same places in every round, so they are not tied to the buffers'
-own pins. What holds them was
-not found. Sign-off's ``routing``, ``drc`` and ``lvs`` pass. The row stands
+own pins. Sign-off's ``routing``, ``drc`` and ``lvs`` pass. The row stands
 in signoff/pending with the three attempts.
+
+Two experiments after the run, outside the flow and not committed, point
+to a wider take-up. On a copy of run K's ECO database, taking up the
+wires of every net with a pin on a cell within 2 um of each marker (396
+nets, clock nets among them) and routing them for 20 iterations with
+every other wire kept cleared all three markers (1,209 violations in the
+first iteration, none from the sixth). The same take-up inside the ECO
+stage, on the routed database of the trial and without the cell moves,
+left the three markers after its second round. The moves of run K's later
+rounds may be what the first experiment built on; neither was run through
+``make signoff``.
 
 Figures against run J, from each run's sign-off and own checks:
 
@@ -223,4 +233,5 @@ Not run or not checked
 - The ECO's port-register sizing times each size on the extracted wires
   before the leaf nets are routed again; the figures after the ECO and in
   sign-off come from the new extraction.
-- What keeps the three router markers was not found.
+- What keeps the three router markers was not found; the experiments
+  above are the lead.

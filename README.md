@@ -107,7 +107,11 @@ Open:
   none). Sign-off's `routing`, `drc` and `lvs` find no fault there. Routing
   both nets again in four rounds and moving the ECO's cell at each marker
   three to twelve sites or to the next row left them at the same places.
-  The layout check fails on them, and signoff/pending lists the row.
+  The layout check fails on them, and signoff/pending lists the row. On a
+  copy of run K's ECO database, taking up every net of the cells within
+  2 um of each marker and routing them again cleared all three; the flow
+  does not do that, and the same take-up in a trial of the ECO stage
+  without the earlier cell moves left them (runs/2026-12-26-release-1.4.rst).
 - Against release 1.2, the top's `clk` spread is 36.2 ps (31.9) and its
   hold buffers 605 (562), within their limits. The slice's clock slew
   stays 5.1% above release 1.1's (35.5 ps).
