@@ -170,7 +170,7 @@ nets, clock nets among them) and routing them for 20 iterations with
 every other wire kept cleared all three markers (1,209 violations in the
 first iteration, none from the sixth). The same take-up inside the ECO
 stage, on the routed database of the trial and without the cell moves,
-left the three markers after its second round. The moves of run K's later
+left the three markers through all four rounds. The moves of run K's later
 rounds may be what the first experiment built on; neither was run through
 ``make signoff``.
 
