@@ -109,7 +109,7 @@ STREAM_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # repair on the extracted routing where timing or the hold margin is missed
 slice-eco: slice-route
-	$(call run_stage,$(SLICE),eco,build/$(SLICE)/route.stamp flow/extract.tcl flow/eco.tcl \
+	$(call run_stage,$(SLICE),eco,build/$(SLICE)/route.stamp flow/extract.tcl flow/eco.tcl flow/eco_markers.tcl \
 		constraints/$(SLICE).func.sdc $(SETTINGS), \
 		LEVEL=$(SLICE) $(OPENROAD_LATE) flow/extract.tcl && LEVEL=$(SLICE) $(OPENROAD_LATE) flow/eco.tcl)
 
@@ -183,7 +183,7 @@ TOP_STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(A
 
 # the slice's GDS goes into the top's as the layout of its four instances
 top-eco: top-route
-	$(call run_stage,$(TOP),eco,build/$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl \
+	$(call run_stage,$(TOP),eco,build/$(TOP)/route.stamp flow/extract.tcl flow/eco.tcl flow/eco_markers.tcl \
 		constraints/$(TOP).func.sdc $(SETTINGS), \
 		$(TOP_ENV) $(OPENROAD_LATE) flow/extract.tcl && $(TOP_ENV) $(OPENROAD_LATE) flow/eco.tcl)
 

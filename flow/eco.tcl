@@ -149,11 +149,24 @@ proc pin_latencies {pins} {
     return $result
 }
 
+# worst clock slew at SS in ps at the pins that a clock net drives
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 # A leaf whose port registers sit together off the mean is sized as a whole. A size change leaves the
 # extracted wires as they are, so each of the tree's leaf sizes is timed on them, and the one that brings
-# the leaf's port registers nearest the mean is kept.
+# the leaf's port registers nearest the mean is kept. A size that leaves any register of the leaf above
+# the tree's slew bound is passed over, as in the tree stage.
 proc size_port_leaves {} {
-    global block leaf_buffers leaf_gates port_trim_threshold
+    global block leaf_buffers leaf_gates port_trim_threshold clock_leaf_slew
     set means [clock_means [register_latencies]]
     set by_leaf {}
     foreach entry [port_offsets] {
@@ -178,25 +191,29 @@ proc size_port_leaves {} {
         if {$start <= $port_trim_threshold} {
             continue
         }
+        set leaf [$block findNet $name]
         set best $master
         set best_worst $start
+        set best_slew [leaf_slew $leaf]
         foreach size $sizes {
             $driver swapMaster [[ord::get_db] findMaster $size]
             set worst [tcl::mathfunc::max {*}[lmap latency [pin_latencies $pins] { expr {abs($latency - $mean)} }]]
-            if {$worst < $best_worst - 0.5} {
+            set slew [leaf_slew $leaf]
+            if {$worst < $best_worst - 0.5 && $slew <= $clock_leaf_slew} {
                 set best $size
                 set best_worst $worst
+                set best_slew $slew
             }
         }
         $driver swapMaster [[ord::get_db] findMaster $best]
-        lappend lines [format "%s (%d port registers): %s %.1f ps, %s %.1f ps" [$driver getName] [llength $pins] \
-            $master $start $best $best_worst]
+        lappend lines [format "%s (%d port registers): %s %.1f ps, %s %.1f ps, clock slew %.1f ps" [$driver getName] \
+            [llength $pins] $master $start $best $best_worst $best_slew]
     }
     return $lines
 }
 
 proc trim_port_registers {} {
-    global block port_trim_threshold port_trim_reach port_trim_leaf_moves
+    global block port_trim_threshold port_trim_reach port_trim_leaf_moves clock_leaf_slew
     set latencies [register_latencies]
     set means [clock_means $latencies]
 
@@ -236,8 +253,7 @@ proc trim_port_registers {} {
             set leaf [$clock_pin getNet]
             set kind [lindex [dict get $leaves [$leaf getName]] 0]
             lassign [location_of $inst] x y
-            set best {}
-            set best_offset [expr {abs($offset)}]
+            set candidates {}
             dict for {name leaf_entry} $leaves {
                 lassign $leaf_entry other_kind registers
                 if {$name eq [$leaf getName] || $other_kind ne $kind ||
@@ -254,20 +270,33 @@ proc trim_port_registers {} {
                         set nearest_distance $distance
                     }
                 }
-                if {$nearest ne "" && abs($nearest - [dict get $means $clock]) < $best_offset - 1.0} {
-                    set best $name
-                    set best_offset [expr {abs($nearest - [dict get $means $clock])}]
+                if {$nearest ne "" && abs($nearest - [dict get $means $clock]) < abs($offset) - 1.0} {
+                    lappend candidates [list $name [expr {abs($nearest - [dict get $means $clock])}]]
                 }
+            }
+
+            # the nearest leaf to the mean that keeps its registers within the tree's slew bound
+            set best {}
+            foreach candidate [lsort -real -index 1 $candidates] {
+                lassign $candidate name best_offset
+                set other [$block findNet $name]
+                $clock_pin disconnect
+                $clock_pin connect $other
+                set slew [leaf_slew $other]
+                if {$slew <= $clock_leaf_slew} {
+                    set best $name
+                    break
+                }
+                $clock_pin disconnect
+                $clock_pin connect $leaf
             }
             if {$best ne ""} {
                 dict incr taken $best
-                $clock_pin disconnect
-                $clock_pin connect [$block findNet $best]
-                lappend moves [format "%s %+.1f ps on %s, to %s (%.1f ps from the mean beside it)" $pin $offset \
-                    [$leaf getName] $best $best_offset]
+                lappend moves [format "%s %+.1f ps on %s, to %s (%.1f ps from the mean beside it, clock slew %.1f ps)" \
+                    $pin $offset [$leaf getName] $best $best_offset $slew]
             } else {
-                lappend moves [format "%s %+.1f ps on %s, no nearer leaf within %.0f um" $pin $offset \
-                    [$leaf getName] $port_trim_reach]
+                lappend moves [format "%s %+.1f ps on %s, no nearer leaf within %.0f um and %.0f ps of slew" $pin \
+                    $offset [$leaf getName] $port_trim_reach $clock_leaf_slew]
             }
         }
     }
@@ -294,7 +323,7 @@ if {[lindex $before 0] < $setup_margin || [lindex $before 1] < $eco_hold_margin 
         set sized [size_port_leaves]
         puts "eco: port leaves sized\n[join $sized "\n"]"
     }
-    repair_design {*}$repair_design_args
+    repair_design {*}$eco_repair_design_args
     repair_setup $setup_margin
     repair_hold $eco_hold_margin
     if {$trim} {
@@ -633,4 +662,10 @@ utl::redirectFileEnd
 if {$repaired && $round == 1 && [worst_slack_at FF min] < $hold_target} {
     set ::env(ECO_ROUND) 2
     exec openroad -no_init -no_splash -threads $late_threads -exit flow/eco.tcl >@ stdout 2>@ stderr
+}
+
+# Markers that the rounds left are cleared in a session of its own, which routes only the nets at them.
+if {$repaired && $round == 1 &&
+    [llength [lsearch -all [split [exec cat $build/reports/5_3_eco_drc.rpt] "\n"] "violation type:*"]]} {
+    exec openroad -no_init -no_splash -threads $late_threads -exit flow/eco_markers.tcl >@ stdout 2>@ stderr
 }

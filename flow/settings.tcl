@@ -56,6 +56,7 @@ switch $level {
         set setup_margin 0.0
         set port_trim_threshold {}
         set repair_design_args {}
+        set eco_repair_design_args {}
         set port_groups {samples smp_* taps tap_* decisions dec_* bist bist_*}
     }
     parakeet_mlse {
@@ -87,6 +88,9 @@ switch $level {
         # The tap buses cross three slices from the LMS on a single buffer, and some select nets drive 40
         # loads; both read under the slew limit on the placement estimate and over it once routed.
         set repair_design_args {-slew_margin 20 -max_wire_length 160}
+        # On the extracted wires the ECO holds every signal to 240 ps at SS. A slice output that drives a
+        # 62 um top wire unbuffered read 247 ps at sign-off with the 20% margin.
+        set eco_repair_design_args {-slew_margin 25 -max_wire_length 160}
         set port_groups {
             samples s_axis_tdata*
             handshakes {s_axis_tvalid s_axis_tready m_axis_tvalid m_axis_tready}
@@ -262,6 +266,10 @@ set eco_route_iterations 5
 # reported in the ECO's report and by the layout check.
 set eco_route_last_iterations 10
 set eco_route_attempts 4
+# Markers left after the last round are routed again in a session of their own, with every net of the cells
+# within this reach of them.
+set eco_marker_reach 2.0
+set eco_marker_iterations 20
 # Markers left in the final database are held to release 1.2's one marker at the top. The target is none.
 set router_marker_max 1
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -17,6 +17,13 @@ LIMIT ?= 50
 PORT_LIMIT ?= 11.0
 PORT_TARGET ?= 7.55
 
+# worst slew at the top's register clock pins at TT, and worst slew of any top pin with a slew limit at SS, TT
+# and FF, both with the slice as its timing view, in ps. The targets are reported, not held.
+CLOCK_SLEW_LIMIT ?= 34.2
+CLOCK_SLEW_TARGET ?= 32.8
+SIGNAL_SLEW_LIMIT ?= 244.3
+SIGNAL_SLEW_TARGET ?= 242.5
+
 CORNERS := SS TT FF
 JOBS ?= 4
 TIME_LIMIT ?= 1800
@@ -39,11 +46,12 @@ TOP_SPEF = $(call spef,$(TOP_OUT),$(1))
 SLICE_SPEF = $(call spef,$(SLICE_OUT),$(1))
 FLAT_PARASITICS = $(call TOP_SPEF,$(1)) $(foreach instance,$(INSTANCES),$(instance)=$(call SLICE_SPEF,$(1)))
 
-# session name, corner, design, netlists, parasitics, views. The log ends in a sink count or FAIL.
+# session name, corner, design, netlists, parasitics, views, signal slew file. The log ends in a sink count or
+# FAIL.
 define session
 	@mkdir -p $(SESSIONS)
 	@cd $(ROOT) && BLOCK_CLOCKS=clk DESIGN=$(3) CORNER=$(2) SDC=$(call sdc,$(3)) NETLISTS="$(strip $(4))" \
-	    PARASITICS="$(strip $(5))" VIEWS="$(strip $(6))" SINKS=$(SESSIONS)/$(1)_$(2).csv \
+	    PARASITICS="$(strip $(5))" VIEWS="$(strip $(6))" SIGNAL_SLEWS="$(strip $(7))" SINKS=$(SESSIONS)/$(1)_$(2).csv \
 	    timeout $(TIME_LIMIT) $(STA) checks/clock_tree/clock_tree.tcl > $(SESSIONS)/$(1)_$(2).log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 124 ]; then echo "clock tree $(3) $(2): time-out after $(TIME_LIMIT) s" >> $(SESSIONS)/$(1)_$(2).log; fi; \
@@ -54,7 +62,7 @@ endef
 SESSIONS = $(BUILD)/sessions
 SESSION_RUNS := $(foreach corner,$(CORNERS),flat-$(corner) view-$(corner) slice-$(corner))
 
-.PHONY: report sessions bad bad-limit bad-port bad-missing bad-instance bad-view clean
+.PHONY: report sessions bad bad-limit bad-port bad-clock-slew bad-signal-slew bad-missing bad-instance bad-view clean
 
 report:
 	@rm -rf $(SESSIONS)
@@ -63,7 +71,9 @@ report:
 	    --top-def $(call resolve,$(TOP_OUT))/layout/final.def --top-netlist $(call netlist,$(TOP_OUT)) \
 	    --slice-def $(call resolve,$(SLICE_OUT))/layout/final.def --slice-netlist $(call netlist,$(SLICE_OUT)) \
 	    $(addprefix --lef ,$(LEFS)) $(addprefix --sram ,$(TOP_SRAMS)) --limit $(LIMIT) \
-	    --port-limit $(PORT_LIMIT) --port-target $(PORT_TARGET) --build $(BUILD)
+	    --port-limit $(PORT_LIMIT) --port-target $(PORT_TARGET) \
+	    --clock-slew-limit $(CLOCK_SLEW_LIMIT) --clock-slew-target $(CLOCK_SLEW_TARGET) \
+	    --signal-slew-limit $(SIGNAL_SLEW_LIMIT) --signal-slew-target $(SIGNAL_SLEW_TARGET) --build $(BUILD)
 
 sessions: $(SESSION_RUNS)
 
@@ -71,9 +81,10 @@ sessions: $(SESSION_RUNS)
 flat-%:
 	$(call session,flat,$*,$(TOP),$(call netlist,$(SLICE_OUT)) $(call netlist,$(TOP_OUT)),$(call FLAT_PARASITICS,$*))
 
-# the top with the slice's timing view, for the arrival at the slice's clock pin
+# the top with the slice's timing view, for the arrival at the slice's clock pin and the top's slews
 view-%:
-	$(call session,view,$*,$(TOP),$(call netlist,$(TOP_OUT)),$(call TOP_SPEF,$*),$(call resolve,$(SLICE_VIEWS))/$(SLICE)_$*.lib)
+	$(call session,view,$*,$(TOP),$(call netlist,$(TOP_OUT)),$(call TOP_SPEF,$*),\
+		$(call resolve,$(SLICE_VIEWS))/$(SLICE)_$*.lib,$(SESSIONS)/view_$*_slews.csv)
 
 slice-%:
 	$(call session,slice,$*,$(SLICE),$(call netlist,$(SLICE_OUT)),$(call SLICE_SPEF,$*))
@@ -92,7 +103,7 @@ define expect_failure
 	echo "bad $(1): failed as expected"
 endef
 
-bad: bad-limit bad-port bad-missing bad-instance bad-view
+bad: bad-limit bad-port bad-clock-slew bad-signal-slew bad-missing bad-instance bad-view
 
 # a limit below the measured spread
 bad-limit:
@@ -102,6 +113,15 @@ bad-limit:
 bad-port:
 	$(call expect_failure,port,1,^clock_tree: FAIL \((.*; )?port skew (SS|TT|FF) (clk|ctrl_clk) [0-9.]+ ps over the limit of 1.0 ps( and [0-9]+ more)?\)$$,\
 		PORT_LIMIT=1)
+
+# slew limits below the measured slews
+bad-clock-slew:
+	$(call expect_failure,clock_slew,1,^clock_tree: FAIL \((.*; )?clock slew TT [0-9.]+ ps at \S+ over the limit of 1.0 ps(; .*)?\)$$,\
+		CLOCK_SLEW_LIMIT=1)
+
+bad-signal-slew:
+	$(call expect_failure,signal_slew,1,^clock_tree: FAIL \((.*; )?signal slew (SS|TT|FF) [0-9.]+ ps at \S+ over the limit of 1.0 ps( and [0-9]+ more)?(; .*)?\)$$,\
+		SIGNAL_SLEW_LIMIT=1)
 
 # a copy of the top's folder without its SS parasitics
 bad-missing:

@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -12,7 +13,9 @@ import picture
 
 CORNERS = ("SS", "TT", "FF")
 SESSIONS = ("flat", "view", "slice")
-SINK_COLUMNS = ("kind", "clock", "block", "pin", "cell", "early_ps", "late_ps", "port")
+SINK_COLUMNS = ("kind", "clock", "block", "pin", "cell", "early_ps", "late_ps", "slew_ps", "port")
+SLEW_COLUMNS = ("pin", "limit_ps", "slew_ps")
+CLOCK_SLEW_CORNER = "TT"
 PORT_CLOCKS = ("clk", "ctrl_clk")
 SCAN_PIN = "SI"
 
@@ -84,8 +87,11 @@ def read_session(directory, session, corner):
             try:
                 record["early_ps"] = float(record["early_ps"])
                 record["late_ps"] = float(record["late_ps"])
+                record["slew_ps"] = float(record["slew_ps"])
             except ValueError:
                 raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}") from None
+            if not math.isfinite(record["slew_ps"]):
+                raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}")
             if record["port"] not in ("0", "1"):
                 raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}")
             record["port"] = record["port"] == "1"
@@ -93,6 +99,29 @@ def read_session(directory, session, corner):
             rows.append(record)
     if len(rows) != written:
         raise CheckError(f"{path}: {len(rows)} rows, the log says {written}")
+    return rows
+
+
+def read_slews(directory, session, corner):
+    path = need(os.path.join(directory, f"{session}_{corner}_slews.csv"))
+    rows = []
+    with open(path, newline="") as file:
+        reader = csv.reader(file)
+        header = next(reader, None)
+        if header is None or tuple(header) != SLEW_COLUMNS:
+            raise CheckError(f"{path}: expected the columns {','.join(SLEW_COLUMNS)}")
+        for line_number, row in enumerate(reader, 2):
+            if len(row) != len(SLEW_COLUMNS):
+                raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}")
+            try:
+                limit, slew = float(row[1]), float(row[2])
+            except ValueError:
+                raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}") from None
+            if not (math.isfinite(limit) and math.isfinite(slew)):
+                raise CheckError(f"{path}:{line_number}: unparsed line: {','.join(row)}")
+            rows.append({"pin": row[0], "limit_ps": limit, "slew_ps": slew})
+    if not rows:
+        raise CheckError(f"{path}: no pin with a slew limit")
     return rows
 
 
@@ -439,6 +468,10 @@ def main():
     parser.add_argument("--limit", type=float, required=True)
     parser.add_argument("--port-limit", type=float, required=True)
     parser.add_argument("--port-target", type=float, required=True)
+    parser.add_argument("--clock-slew-limit", type=float, required=True)
+    parser.add_argument("--clock-slew-target", type=float, required=True)
+    parser.add_argument("--signal-slew-limit", type=float, required=True)
+    parser.add_argument("--signal-slew-target", type=float, required=True)
     parser.add_argument("--build", required=True)
     arguments = parser.parse_args()
     try:
@@ -457,6 +490,7 @@ def report(arguments):
     top, slice_module = arguments.top, arguments.slice
     sinks = {(session, corner): read_session(arguments.sessions, session, corner)
              for session in SESSIONS for corner in CORNERS}
+    signal_slews = {corner: read_slews(arguments.sessions, "view", corner) for corner in CORNERS}
 
     # top sinks, flat
     groups = {}
@@ -486,6 +520,21 @@ def report(arguments):
                 raise CheckError(f"the corners count different top {clock} port registers")
     port_misses = sorted(((abs(skew["offset"]), corner, clock) for (clock, corner), skew in ports.items()
                           if abs(skew["offset"]) > arguments.port_limit), reverse=True)
+
+    # slews, top with the slice's view
+    clock_slews = {}
+    for corner in CORNERS:
+        rows = select(sinks["view", corner], "register", top)
+        if not rows:
+            raise CheckError(f"view {corner} session: no top register")
+        worst = max(rows, key=lambda row: row["slew_ps"])
+        clock_slews[corner] = {"count": len(rows), "pin": worst["pin"], "slew": worst["slew_ps"]}
+    clock_slew = clock_slews[CLOCK_SLEW_CORNER]
+    clock_slew_failed = clock_slew["slew"] > arguments.clock_slew_limit
+    worst_signals = {corner: max(rows, key=lambda row: row["slew_ps"]) for corner, rows in signal_slews.items()}
+    signal_corner = max(CORNERS, key=lambda corner: worst_signals[corner]["slew_ps"])
+    signal_slew = worst_signals[signal_corner]
+    signal_misses = [corner for corner in CORNERS if worst_signals[corner]["slew_ps"] > arguments.signal_slew_limit]
 
     # slices
     instances = sorted({row["block"] for row in sinks["flat", "SS"] if row["block"] != top})
@@ -635,6 +684,27 @@ def report(arguments):
             lines.append(f"{clock:<9} {corner:<6} {skew['count']:5d} {skew['mean']:7.1f}  {skew['register']:<44} "
                          f"{skew['offset']:+7.1f}{mark}")
     lines.append("")
+    lines.append("Slews, from the top with the slice's timing view at each corner. The clock slew is the worst rising")
+    lines.append("or falling slew at the clock pins of the top's own registers of both clocks (clock gates, SRAMs and")
+    lines.append(f"slice pins left out) and is held at {CLOCK_SLEW_CORNER}. The signal slew is the worst at any pin with a "
+                 "max_transition")
+    lines.append("limit, as the slew check counts them, so the slice view's pins, which carry none, are left out. It is")
+    lines.append("held at every corner.")
+    lines.append(f"Clock slew limit {arguments.clock_slew_limit:.1f} ps, target {arguments.clock_slew_target:.1f} ps. "
+                 f"Signal slew limit {arguments.signal_slew_limit:.1f} ps, target {arguments.signal_slew_target:.1f} ps.")
+    lines.append(f"{'slew':<7} {'corner':<6} {'pins':>6}  {'worst pin':<60} {'slew':>7}")
+    for corner in CORNERS:
+        slew = clock_slews[corner]
+        mark = ""
+        if corner == CLOCK_SLEW_CORNER and slew["slew"] > arguments.clock_slew_limit:
+            mark = "  over the limit"
+        lines.append(f"{'clock':<7} {corner:<6} {slew['count']:6d}  {slew['pin']:<60} {slew['slew']:7.2f}{mark}")
+    for corner in CORNERS:
+        worst = worst_signals[corner]
+        mark = "  over the limit" if worst["slew_ps"] > arguments.signal_slew_limit else ""
+        lines.append(f"{'signal':<7} {corner:<6} {len(signal_slews[corner]):6d}  {worst['pin']:<60} "
+                     f"{worst['slew_ps']:7.2f}{mark}")
+    lines.append("")
     lines.append("Slices. The pin arrival is taken from the top with the slice's timing view, as the hierarchical")
     lines.append("flow sees it. The flat figures are the first cells behind the pin (root) and the slice's registers.")
     lines.append("The composed mean is the pin arrival plus the slice's own mean register latency from its own run.")
@@ -681,6 +751,15 @@ def report(arguments):
         f"{clock} " + ", ".join(f"{corner} {abs(ports[clock, corner]['offset']):.1f}" for corner in CORNERS)
         + f" ps ({ports[clock, 'SS']['count']} registers, worst at SS {ports[clock, 'SS']['register']})"
         for clock in PORT_CLOCKS) + f", limit {arguments.port_limit:.1f} ps, target {arguments.port_target:.2f} ps"
+    clock_target = "missed" if clock_slew["slew"] > arguments.clock_slew_target else "met"
+    clock_slew_line = (f"clock_tree: clock slew {CLOCK_SLEW_CORNER} {clock_slew['slew']:.2f} ps at {clock_slew['pin']} "
+                       f"({clock_slew['count']} registers), limit {arguments.clock_slew_limit:.1f} ps, target "
+                       f"{arguments.clock_slew_target:.1f} ps {clock_target}")
+    signal_target = "missed" if signal_slew["slew_ps"] > arguments.signal_slew_target else "met"
+    signal_slew_line = ("clock_tree: signal slew "
+                        + ", ".join(f"{corner} {worst_signals[corner]['slew_ps']:.2f}" for corner in CORNERS)
+                        + f" ps, worst {signal_slew['pin']} at {signal_corner}, limit {arguments.signal_slew_limit:.1f} ps, "
+                        f"target {arguments.signal_slew_target:.1f} ps {signal_target}")
     misses = []
     if spread_failed:
         misses.append(f"spread SS {ss['spread']:.1f} ps over the limit of {arguments.limit:.1f} ps")
@@ -688,9 +767,17 @@ def report(arguments):
         skew, corner, clock = port_misses[0]
         more = f" and {len(port_misses) - 1} more" if len(port_misses) > 1 else ""
         misses.append(f"port skew {corner} {clock} {skew:.1f} ps over the limit of {arguments.port_limit:.1f} ps{more}")
+    if clock_slew_failed:
+        misses.append(f"clock slew {CLOCK_SLEW_CORNER} {clock_slew['slew']:.2f} ps at {clock_slew['pin']} over the limit "
+                      f"of {arguments.clock_slew_limit:.1f} ps")
+    if signal_misses:
+        more = f" and {len(signal_misses) - 1} more" if len(signal_misses) > 1 else ""
+        misses.append(f"signal slew {signal_corner} {signal_slew['slew_ps']:.2f} ps at {signal_slew['pin']} over the "
+                      f"limit of {arguments.signal_slew_limit:.1f} ps{more}")
     verdict = f"clock_tree: FAIL ({'; '.join(misses)})" if misses else "clock_tree: PASS"
     output = [summary, f"clock_tree: slice registers against the top mean, SS {offsets}",
-              f"clock_tree: slice registers against the top mean, FF {offsets_ff}", port_line, hold_line,
+              f"clock_tree: slice registers against the top mean, FF {offsets_ff}", port_line, clock_slew_line,
+              signal_slew_line, hold_line,
               f"clock_tree: report {os.path.join(arguments.build, 'clock_tree.rpt')}, picture {picture_path}", verdict]
     with open(os.path.join(arguments.build, "clock_tree.rpt"), "w") as file:
         file.write("\n".join(lines + output) + "\n")

@@ -6,6 +6,7 @@ set parasitics $::env(PARASITICS)
 set sinks_file $::env(SINKS)
 set block_clocks [expr {[info exists ::env(BLOCK_CLOCKS)] ? $::env(BLOCK_CLOCKS) : ""}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]
+set slews_file [expr {[info exists ::env(SIGNAL_SLEWS)] ? $::env(SIGNAL_SLEWS) : ""}]
 set name "clock tree $design $corner"
 
 set ::env(LEVEL) $design
@@ -67,6 +68,12 @@ foreach line [split $annotation \n] {
 }
 if {$unannotated} {
     problem "$unannotated drivers with loads lack parasitics"
+}
+
+# units
+set time_unit [sta::unit_scale_abbrev_suffix time]
+if {$time_unit ne "ps"} {
+    stop 1 "times are reported in $time_unit, the sink and slew files take ps"
 }
 
 # sinks
@@ -151,8 +158,13 @@ foreach pin [lsort -unique [concat [all_registers -clock_pins] $extra]] {
         lappend unclocked "[get_full_name $pin] (no arrival)"
         continue
     }
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+        lappend unclocked "[get_full_name $pin] (no slew)"
+        continue
+    }
     set port [expr {$kind eq "register" && [dict exists $port_cells [get_full_name [$pin instance]]]}]
-    lappend rows [list $kind [get_full_name $clocks] [block_of $pin] [get_full_name $pin] $cell {*}$times $port]
+    lappend rows [list $kind [get_full_name $clocks] [block_of $pin] [get_full_name $pin] $cell {*}$times $slew $port]
 }
 if {[llength $unclocked]} {
     problem "[llength $unclocked] clock pins without exactly one clock, e.g. [lindex $unclocked 0]"
@@ -174,12 +186,13 @@ foreach block [get_cells -quiet -filter is_hierarchical==1 *] {
 foreach pin $roots {
     set clocks [get_property $pin clocks]
     set times [arrival $pin]
-    if {[llength $clocks] != 1 || ![llength $times]} {
+    set slew [get_property $pin slew_max]
+    if {[llength $clocks] != 1 || ![llength $times] || $slew eq ""} {
         problem "[get_full_name $pin]: no clock arrival"
         continue
     }
     lappend rows [list root [get_full_name $clocks] [block_of $pin] [get_full_name $pin] \
-        [get_property [$pin instance] ref_name] {*}$times 0]
+        [get_property [$pin instance] ref_name] {*}$times $slew 0]
 }
 
 set half_period {}
@@ -197,11 +210,12 @@ if {$inverted} {
 }
 
 set file [open $sinks_file w]
-puts $file "kind,clock,block,pin,cell,early_ps,late_ps,port"
+puts $file "kind,clock,block,pin,cell,early_ps,late_ps,slew_ps,port"
 foreach row [lsort -dictionary -index 3 $rows] {
-    lassign $row kind clock block pin cell early late port
+    lassign $row kind clock block pin cell early late slew port
     set pin [string map {\\ {}} $pin]
-    puts $file [join [list $kind $clock $block $pin $cell [format %.2f $early] [format %.2f $late] $port] ,]
+    puts $file [join [list $kind $clock $block $pin $cell [format %.2f $early] [format %.2f $late] \
+        [format %.3f $slew] $port] ,]
 }
 close $file
 
@@ -212,8 +226,45 @@ foreach row $rows {
 dict for {key count} $counts {
     puts "$name: $key $count"
 }
-set port_registers [llength [lsearch -all -exact -index 7 $rows 1]]
+set port_registers [llength [lsearch -all -exact -index 8 $rows 1]]
 puts "$name: [llength $outputs] output ports with a delay, $port_registers port registers"
+
+# signal slews
+# Pins without a max_transition limit, such as those of the slice's timing view, are not checked and are
+# left out, as the slew check leaves them out.
+if {$slews_file ne ""} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 10000000 -no_line_splits
+    set text [sta::redirect_string_end]
+    set slews {}
+    set unparsed {}
+    set table 0
+    foreach line [split $text \n] {
+        if {[regexp {^-+$} $line]} {
+            set table 1
+        } elseif {!$table || $line eq ""} {
+            continue
+        } elseif {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit slew]} {
+            lappend slews [list [string map {\\ {}} $pin] $limit $slew]
+        } else {
+            lappend unparsed $line
+        }
+    }
+    if {[llength $unparsed]} {
+        problem "[llength $unparsed] unparsed lines in the slew report, e.g. [lindex $unparsed 0]"
+    }
+    if {![llength $slews]} {
+        problem "no pin with a slew limit"
+    }
+    set slews [lsort -real -decreasing -index 2 $slews]
+    set file [open $slews_file w]
+    puts $file "pin,limit_ps,slew_ps"
+    foreach row $slews {
+        puts $file [join $row ,]
+    }
+    close $file
+    puts "$name: [llength $slews] pins with a slew limit, worst [lindex $slews 0 0] [lindex $slews 0 2] ps"
+}
 
 if {[llength $problems]} {
     stop 1 [lindex $problems end]
