@@ -294,7 +294,10 @@ repairs on the extracted wires. (A margin of 25 ps in the slice took 2,433
 hold buffers, mostly on the scan shift paths.) The ECO stage then extracts
 the routing and, where setup is under the margin, hold under the ECO's
 margin (5 ps in the slice, 11 ps at the top) or a slew misses, repairs on
-the extracted wires.
+the extracted wires. At the top the ECO stage repairs every signal to
+240 ps at SS (a slew margin of 25% against the 20% of the earlier stages),
+because a slice output that drives a long top wire unbuffered reads close
+to the limit only once the wire is extracted.
 
 The routed clock wires move the top's port registers by up to 10 ps
 against the tree's estimate, and sign-off holds each port register's
@@ -302,11 +305,14 @@ arrival against the mean of every register of its clock. The ECO stage
 therefore sizes every leaf driver whose port registers lie more than 5 ps
 from that mean. A size change leaves the extracted wires as they are, so
 each of the tree's leaf sizes is timed on them, and the one that brings
-the leaf's port registers nearest the mean is kept. A port register still
-more than 5 ps off then moves onto another leaf of the same clock (or
-another copy of the same clock gate) within 12 um, whose register nearest
-to it is at least 1 ps nearer the mean. The furthest registers go first,
-and a leaf takes at most three, so that its own arrival hardly moves.
+the leaf's port registers nearest the mean is kept, provided that every
+register of the leaf keeps at most 45 ps of clock slew at SS, the clock
+tree stage's own bound. A port register still more than 5 ps off then
+moves onto another leaf of the same clock (or another copy of the same
+clock gate) within 12 um, whose register nearest to it is at least 1 ps
+nearer the mean and whose registers stay within the same slew bound. The
+furthest registers go first, and a leaf takes at most three, so that its
+own arrival hardly moves.
 
 Only the nets of cells that the repair added, resized, moved or
 reconnected are routed again. Unchanged cells are locked while the new
@@ -324,9 +330,14 @@ run again with ten iterations, in up to four rounds. A short that stays
 through a round sits between the pins of two cells side by side, where no
 access to one pin clears the other, so from the second round the cell
 that the repair placed at such a marker also moves along its row to the
-nearest free sites, and its nets are routed again. The stage reports the
-markers that remain, and the layout check holds the final database to at
-most one. Fill cells
+nearest free sites, and its nets are routed again. Markers that remain
+after the last round are routed in a session of their own
+(eco_markers.tcl): every net of the cells within 2 um of a marker is taken
+up, every other net keeps its wires and loses its guides until the
+routing is done, and the router runs up to 20 iterations. Inside the
+rounds, where the nets that the repair touched are routed again each time,
+the same take-up left the shorts where they were. The layout check holds
+the final database to at most one marker. Fill cells
 (FILLERxp5 and FILLER, without decap) go in after detailed routing. The
 GDS is streamed by KLayout from the final DEF with the kit's layer map,
 and the standard cells stay instances of the kit's cell layouts. The SRAM
@@ -360,7 +371,7 @@ without its driving cell and with parasitics extracted from the routing.
      - 5_2_route.odb
      - slice-route
    * - ECO on the routing
-     - eco.tcl
+     - eco.tcl, eco_markers.tcl
      - 5_3_eco.odb, 5_3_eco.rpt
      - slice-eco
    * - fill and GDS
@@ -481,6 +492,11 @@ FF, release 1.2's figure. A top register is a port register when a timed
 path from an input port ends at it or a path through logic alone leads
 from it to an output port with a delay. The reset pins, whose paths stand
 under ``set_max_delay``, and the ports held by case analysis start none.
+On the top with the slice's timing view, it also holds the worst clock
+slew at the top's registers to 34.2 ps at TT and the worst slew of any
+top pin with a slew limit to 244.3 ps at every corner, release 1.2's
+figures. The SRAMs' clock pins and the slice view's pins, which the
+sign-off figures leave out, are left out there too.
 
 Power grid
 ----------

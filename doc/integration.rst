@@ -23,9 +23,12 @@ the LMS's tap writes, and lays the top out again. Its record compares its
 sign-off figures with run I's. Release 1.4 (run K,
 runs/2026-12-26-release-1.4.rst) lays the top out again with the same RTL
 and slice, to regain setup and port skew, and its record compares its
-figures with run J's. The power and IR figures, the scan chains and the
-BIST timing of this document are run K's, and the hand-off folder of
-release 1.4 is built from run K.
+figures with run J's. Release 1.5 (run L, runs/2026-12-26-release-1.5.rst)
+lays the top out again from its ECO stage on, to mend its clock slew,
+worst slew and router markers, and its record compares its figures with
+run K's. The power and IR figures, the scan chains and the BIST timing of
+this document are run L's, and the hand-off folder of release 1.5 is built
+from run L.
 
 Clocks
 ------
@@ -521,7 +524,7 @@ chip's.
 Peak power is that of the specification's peak workload with every slice
 busy. Every SRAM is counted at one access per cycle by adding 1.0 mW per
 256x32, 1.6 mW per 256x64 and 1.2 mW per 128x64 macro (12.4 mW for the
-eleven macros) to the power that their Liberty views give. In run K the
+eleven macros) to the power that their Liberty views give. In run L the
 block draws 71.59 mW at TT on that workload, about 102 mA on each rail at
 0.7 V and 128 mA at 1.25 times, of which 14.31 mW in each slice. The top's
 clock tree takes 1.93 mW of it, against 3.40 mW in release 1.0.2. The SRAM
@@ -531,7 +534,7 @@ Static IR drop must stay within 3% of 0.7 V per rail at 1.25 times peak
 power. Static drop is proportional to current, so this is 2.4% at peak
 power, which is what the sign-off runs measure. The drops of the slice grid
 and the top grid add, and the limit is split between them as follows, with
-run K's figures.
+run L's figures.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +543,7 @@ run K's figures.
    * - part
      - limit at peak power
      - limit at 1.25 times
-     - run K, worst rail at peak power
+     - run L, worst rail at peak power
    * - slice grid, fed where the top's M7 straps cross its M6 straps
      - 0.5% (3.5 mV)
      - 0.625% (4.4 mV)
@@ -558,13 +561,13 @@ The top's own IR run ties the supply pins of each slice into one node, so
 the per-instance figure is taken from a flat solution of both grids, in
 which every crossing of a slice's M6 straps with the top's M7 straps keeps
 its own voltage. The sum of the two levels' worst drops is not a bound:
-on run K's VSS it read up to 2.03 mV below the flat figure (``u_slice3``).
+on run L's VSS it read up to 2.03 mV below the flat figure (``u_slice3``).
 
 Every figure is computed with ideal supplies at the bump pads, so the
 block's limit covers its own grid only. The drop in the package, the bumps
 and any chip-level distribution above them is the chip's, adds to the
 block's, and is not part of the 3%. At 1.25 times peak power the worst
-instance of run K stays 6.0 mV (0.86% of 0.7 V) inside the block's limit,
+instance of run L stays 6.0 mV (0.86% of 0.7 V) inside the block's limit,
 which is what the block leaves to the chip's grid if the chip's share is
 counted against the same 3%. The IR maps per rail, for the top, for the
 slice and of the flat solution, and the per-instance table come with the
@@ -573,7 +576,7 @@ hand-off.
 .. list-table::
    :header-rows: 1
 
-   * - rail, run K, at 1.25 times peak power
+   * - rail, run L, at 1.25 times peak power
      - ``u_slice0``
      - ``u_slice1``
      - ``u_slice2``
@@ -608,7 +611,7 @@ domain, so no chain needs a lockup latch.
      - clock
      - location
      - flops per chain, release 1.2
-     - flops per chain, releases 1.3 and 1.4
+     - flops per chain, releases 1.3 to 1.5
    * - 4s to 4s+3
      - ``clk``
      - slice s (``u_slice0`` to ``u_slice3``, west to east)
@@ -639,7 +642,7 @@ scan-chain file of each level.
 Every ``scan_out`` is low while ``scan_en`` is low, as :doc:`interface`
 specifies, so the scan outputs are constant in functional operation. The
 four-state reset check shows every scan output known after reset on the
-final netlists of run K, and the scan flush shifts every chain of both
+final netlists of run L, and the scan flush shifts every chain of both
 netlists.
 
 Memory BIST
@@ -667,7 +670,7 @@ begins again with a head overlap. The taps, ``CONTROL`` and
 ``OVERLAP_ERRORS`` keep their values. ``DONE`` and the fail bits stay until
 the next START or core reset, and reading ``BIST_STATUS`` clears nothing.
 Software should poll ``DONE`` and then check that the fail bits are zero.
-In run K BIST passed in the gate-level simulation of both levels' final
+In run L BIST passed in the gate-level simulation of both levels' final
 netlists.
 
 Metal-only changes
@@ -880,8 +883,9 @@ gap at once. A step fails when:
 order comparison fails on a pins file with two pins swapped and that the
 abstract check fails on a slice abstract without its M6 obstruction.
 
-Release 1.4 was handed off from run K in the same way, on the checkout of
-its commit after its ``make signoff``, and release 1.3 from run J. Release 1.1 was handed off from run H: on the checkout of commit b119d45
+Release 1.5 was handed off from run L in the same way, on the checkout of
+its commit after its ``make signoff``, release 1.4 from run K and release
+1.3 from run J. Release 1.1 was handed off from run H: on the checkout of commit b119d45
 after its ``make signoff``, every step of ``make handoff`` passed, and the
 manifest names that commit with runs/signoff.csv changed, which is the
 run's own record. Releases 1.0 (commit fcc37be, run D), 1.0.1 (commit

@@ -367,6 +367,19 @@ runs every one after both levels' sign-off runs.
        without nodes, a database that the sign-off runs did not read, a
        slice without 100 of its cells, twenty times the load on the top's
        VDD run
+   * - checks/clock_tree
+     - The final netlists are timed in sta at SS, TT and FF, flat and with
+       the slice as its timing view. It fails when the top's ``clk``
+       registers spread over more than 50 ps at SS, a port register of the
+       top lies more than 11.0 ps from its clock's mean at any corner, the
+       worst clock slew at the top's registers exceeds 34.2 ps at TT, or the
+       worst slew of a top pin with a slew limit exceeds 244.3 ps at any
+       corner (release 1.2's figures); the targets 7.55, 32.8 and 242.5 ps
+       are reported. It also counts the hold buffers by class and draws
+       the arrivals on the strip.
+     - a 10 ps spread limit, 1 ps port skew and slew limits, the top
+       without its SS parasitics, a slice copy without its SPEF, no slice
+       timing view
    * - flow/check_floorplan.tcl
      - On the placed levels (CI) and, with ``STAGE=final``, on the routed
        ones: outline utilization, keep-outs, macro orientation and order,

@@ -279,3 +279,23 @@ not give yet.
      - 0
      - 0 (three router markers at the top)
      - top 3,332.2, slice 3,958.5
+   * - 2026-12-26-release-1.5.rst, trials on run K's routing
+     - working copy before ef0e346
+     - top, ECO
+     - ECO and final database; flow's timer and the clock tree check
+     - +62.4 (functional mode, flow's timer)
+     - 0
+     - +6.6 (flow's timer)
+     - 0
+     - no router marker after the marker session
+     - --
+   * - 2026-12-26-release-1.5.rst, run L (release 1.5)
+     - ef0e346
+     - both, ``make signoff`` in a fresh clone
+     - SIGNOFF PASS at both levels; every own check passes
+     - top +63.0, slice +231.5
+     - 0
+     - top +6.6, slice +5.4
+     - 0
+     - 0 (no router marker)
+     - top 3,332.5, slice 3,958.5
